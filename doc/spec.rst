@@ -1,0 +1,249 @@
+========================
+dfe_engine specification
+========================
+
+1 The design
+============
+
+``dfe_engine`` equalizes one input channel of a serial-data oscilloscope in
+real time. Each core cycle it takes one 192-bit digitizer word (16 samples of
+10 bits and 32 marker bits), filters it with a CTLE of one zero and one pole,
+slices it with a look-ahead DFE of ``SPECULATED_TAPS`` taps, and writes a
+320-bit result word into an output FIFO that the acquisition-memory
+controller drains. A sign-sign LMS unit adapts the taps and the data level
+once per block of 2,048 UI. The acquisition ASIC contains four engines, so the
+block is hardened once and placed four times.
+
+The block is one flat level built in ASAP7 and closed at 1.000 GHz at SS,
+0.63 V, 100 C. The ports and registers are given in `dfe_engine interface and
+register map`. ``SPECULATED_TAPS`` (N below) is 4.
+
+2 Units
+=======
+
+The units are listed below with the clock that runs them.
+
+.. table:: Units
+
+   =========================  =================  ==================================================
+   Module                     Clock              Function
+   =========================  =================  ==================================================
+   ``input_buffer``           dig_clk, clk       capture register, 64-word FIFO in three 64x64 macros
+   ``ctle``                   clk                FIR zero, Sklansky prefix for the pole, state loop
+   ``dfe``                    clk                2^N comparators a lane, speculative chains,
+                                                 history loop, equalized sample
+   ``lms``                    clk                error slicers, block correlations, tap and
+                                                 threshold update
+   ``engine_control``         clk                read pacing, block counter, coefficient banks
+   ``output_buffer``          clk                word packing, state words, 128-word FIFO in
+                                                 five 128x64 macros, link
+   ``register_port``          reg_clk, clk       four-phase handshake
+   ``register_file``          clk                control and status registers
+   ``test_access_port``       tap_tck            IEEE 1149.1 TAP
+   ``memory_bist``            clk                March C- on the eight macros
+   =========================  =================  ==================================================
+
+Macros, clock gates, synchronizers, reset synchronizers and the clock switch
+are instantiated through the wrappers ``sram_2clk``, ``clock_gate``,
+``sync_2ff``, ``reset_sync`` and ``clock_switch``.
+
+3 Datapath
+==========
+
+3.1 Number formats
+------------------
+
+All values are two's complement integers unless marked unsigned. An input LSB
+is one step of a digitizer sample. The operator ``>>>`` is an arithmetic shift
+right, which rounds toward minus infinity. ``sat_w(v)`` limits v to the range
+of a signed w-bit number.
+
+.. table:: Formats
+
+   ==================  =========  ===============  ==================================
+   Quantity            Bits       Step             Range
+   ==================  =========  ===============  ==================================
+   sample x            10         1 LSB            -512 to 511
+   b0, b1              8          1/64             -2 to 127/64
+   a                   8 unsigned 1/256            0 to 255/256
+   power P(d) of a     10 unsigned 1/1024          0 to 1023/1024
+   CTLE value u, v, y  16         1/4 LSB          -8192 to 8191.75 LSB
+   CTLE sample         9          2 LSB            -512 to 510 LSB
+   slicer value z      11         1 LSB            -1024 to 1023
+   tap c(k)            9          1 LSB            -256 to 255
+   threshold T(h)      12         1 LSB            -2048 to 2047
+   equalized value E   13         1 LSB            -4096 to 4095
+   equalized sample    8          4 LSB            -512 to 508 LSB
+   data level L        10 unsigned 1 LSB           0 to 1023
+   ==================  =========  ===============  ==================================
+
+3.2 CTLE
+--------
+
+The CTLE is the recursion y(n) = a y(n-1) + b0 x(n) + b1 x(n-1), computed 16
+samples at a time in the following exact steps. Lane i of a word holds
+sample i. The value x(-1) is the last sample of the previous valid word, and
+y_last is the CTLE value of that sample. Both are 0 after a core reset and
+hold through invalid words.
+
+FIR. For every lane,
+
+    u(i) = (b0 x(i) + b1 x(i-1)) >>> 4
+
+Powers. For the coefficient a of a set, P(1) = 4a and, for d = 2 to 16,
+
+    P(d) = (P(d-1) P(1) + 512) >> 10
+
+Prefix. Starting from v = u, four levels L = 0 to 3 follow. At level L the
+lanes form groups of 2^(L+1). In each group, p is the last lane of the lower
+half, and every lane i of the upper half takes
+
+    v(i) = sat_16(v(i) + ((P(i-p) v(p)) >>> 10))
+
+with all right-hand values taken from before the level. The levels use P(1)
+to P(8) and 32 multiply-adds in all.
+
+State. For every lane,
+
+    y(i) = sat_16(v(i) + ((P(i+1) y_last) >>> 10))
+
+and y_last then takes y(15). The loop is one multiply by P(16) and one add,
+and it closes in one cycle.
+
+Outputs. The CTLE sample is sat_9((y(i) + 4) >>> 3), and the slicer value is
+z(i) = sat_11((y(i) + 2) >>> 2).
+
+3.3 DFE
+-------
+
+Decisions d are bits, and s = 2d - 1 is their symbol. The history of UI n is
+the N-bit value h(n) whose bit k-1 is d(n-k). The threshold for a history h
+is
+
+    T(h) = sum over k = 1 to N of (2 h[k-1] - 1) c(k)
+
+and the decision is d(n) = 1 if z(n) >= T(h(n)), else 0. Every lane compares
+its z with all 2^N thresholds, so 16 times 2^N comparators work in parallel.
+For each of the 2^N histories that can enter a word, the chain of 16
+decisions is computed from the comparator results. The history register,
+which holds the last N decisions of the previous valid word, then selects
+its own chain. The history is 0 after a core reset and holds through invalid
+words.
+
+The equalized value is E(n) = z(n) - T(h(n)), with the real history of each
+lane, and the equalized sample is sat_8((E(n) + 2) >>> 2). It is reported at
+twice the step of the CTLE sample, so a main cursor of up to 254 CTLE steps
+is shown without clipping.
+
+3.4 Blocks
+----------
+
+A block is 128 consecutive valid words read from the input FIFO. Blocks are
+numbered from 0 after a core reset. In the cycle after the read of a block's
+last word, no read is issued, and that slot carries the block's state word
+through the pipeline. A block's coefficients (b0, b1, the powers of a, the
+thresholds and the data level) are constant over the block. Each word carries
+its block's parity, and each stage that uses a coefficient selects it from
+two banks by that parity.
+
+3.5 Pipeline and latency
+------------------------
+
+Every stage advances on every core cycle. An invalid word (a cycle with no
+read) passes as a bubble. From the cycle in which a word's read is issued to
+the input macros to the cycle in which its write is issued to the output
+macros is exactly 17 cycles. The state word fields 79 to 64 and 95 to 80
+show this latency for every block.
+
+4 Adaptation
+============
+
+4.1 Error
+---------
+
+For every UI the error is err(n) = E(n) - s(n) L, and g(n) = +1 if
+err(n) >= 0, else -1.
+
+4.2 Correlations
+----------------
+
+Over the 2,048 UI of a block, the LMS unit accumulates
+
+    C(k) = sum of g(n) s(n-k), k = 1 to N
+    C(L) = sum of g(n) s(n)
+
+where s(n-k) may come from the previous block.
+
+4.3 Update
+----------
+
+Let c(b) and L(b) be the taps and level in force for block b. When the
+correlations of block b are complete, the unit computes the set for block
+b+2 from that of block b+1:
+
+    c(k, b+2) = sat_9(c(k, b+1) + mu_t sign(C(k)))
+    L(b+2) = min(max(L(b+1) + mu_L sign(C(L)), 0), 1023)
+
+where sign(0) is 0, mu_t and mu_L are the steps in ``CONTROL``, and a step is
+0 while its adaptation bit is 0. A pending register override replaces the
+computed value of its tap or level. The new thresholds are written into the
+bank of block b's parity, which block b has left by then, and are in force
+from block b+2. Blocks 0 and 1 use the values in the registers, overrides
+included, in the cycle of the read of block 0's first word (taps 0 and level
+128 after reset).
+
+4.4 CTLE coefficient sets
+-------------------------
+
+The set a, b0 and b1 in force for block b+1 is chosen in the state slot of
+block b, the cycle after the read of block b's last word. The set for block
+0 is chosen in the cycle of the read of its first word. A written set is taken at the first
+state slot after its powers are ready (interface, section 4.1). The state
+word of block b carries the set in force for block b+1.
+
+5 Memories
+==========
+
+All eight macros are the platform's two-clock register files. Read data
+appear 218 ps after the read clock, and every input has 50 ps of setup and
+hold. The platform's Liberty has one typical view, so a 10% derate applies and
+figures that rest on it are estimates. Write masks are tied high.
+
+.. table:: Macros
+
+   ==========================  =====  ============  ===============  ==========
+   Use                         Count  Size (um)     Write clock      Read clock
+   ==========================  =====  ============  ===============  ==========
+   input FIFO, 64 x 192        3      8.36 x 28.0   dig_clk (BIST:   clk
+                                                    clk)
+   output FIFO, 128 x 320      5      8.36 x 33.6   clk              clk
+   ==========================  =====  ============  ===============  ==========
+
+6 Clocks, resets and modes
+==========================
+
+.. table:: Clocks
+
+   ==========  ==========  ============================  ==============
+   Clock       Period      Uncertainty setup / hold      Reset
+   ==========  ==========  ============================  ==============
+   clk         1.000 ns    30 / 8 ps                     rst_n
+   dig_clk     1.0667 ns   30 / 8 ps                     dig_rst_n
+   reg_clk     10.0 ns     300 / 300 ps                  reg_rst_n
+   tap_tck     10.0 ns     300 / 300 ps                  tap_trst_n
+   ==========  ==========  ============================  ==============
+
+Each reset is synchronized in its own domain for both assertion and release.
+Two flops with asynchronous clear give the release, and two further flops
+without reset give a level that changes only on the domain's clock. All
+state takes its reset synchronously from that level, so an assertion near a
+clock edge cannot move part of a register, such as a FIFO pointer. Port
+outputs that qualify a transfer (``mem_valid``, ``reg_ack``) are also gated
+by the asynchronously asserted stage, so that they fall at once.
+
+The input FIFO's pointers are cleared only by the core reset, which reaches
+the write side through a synchronizer of its own in the ``dig_clk`` domain.
+
+In ``shift`` mode all four clocks run at 10 ns, ``test_mode`` and ``scan_en``
+are 1, the clock switch selects its functional source, and the reset
+synchronizers pass their ports through.
