@@ -65,10 +65,9 @@ There is no back-pressure. The word holds 16 samples and 32 markers.
    ==============  ========================================================
 
 A word is dropped, and counted in the input drop count, when it arrives
-while the input FIFO is full or while ``dig_rst_n`` is asserted (including the
-two ``dig_clk`` cycles after its release). A word that arrives while the core
-reset holds the FIFO is lost without being counted, because the count is
-cleared by that reset.
+while the input FIFO is full or while the digitizer reset is in effect
+(section 6). A word that arrives while the core reset holds the FIFO is lost
+without being counted, because the count is cleared by that reset.
 
 3 Memory link
 =============
@@ -196,7 +195,7 @@ is acknowledged; it writes nothing and reads 0.
    0x05     ``DATA_LEVEL``   RW    0x0000_0080  9:0 data level, unsigned
    0x06     ``DROPS``        RO    0x0000_0000  15:0 input drop count, 31:16 output drop count, both modulo 2^16
    0x07     ``BLOCKS``       RO    0x0000_0000  15:0 number of the block being read
-   0x08+k   ``TAP`` k+1      RW    0x0000_0000  8:0 tap c(k+1), signed, k = 0 to SPECULATED_TAPS-1
+   0x08+k   ``TAP`` k+1      RW    0x0000_0000  8:0 tap c(k+1), signed, bits 31:9 read 0
    =======  ===============  ====  ===========  ==================================================
 
 Unused bits read 0. The coefficient formats are those of the specification,
@@ -217,6 +216,11 @@ that the next update computes (specification, section 4.3), whatever the
 adaptation would have given, and is then in force from the second block
 after the block whose end triggered that update. A read returns the newest
 value, which is the one in force for the block after the one being read.
+
+A write is carried out in the core clock domain some cycles after
+``reg_req`` rises and before ``reg_ack`` rises. A host that writes near the end
+of a block cannot tell which update takes the write, and the state words show
+which one did.
 
 4.2 Outcomes where requests meet
 --------------------------------
@@ -241,8 +245,10 @@ value, which is the one in force for the block after the one being read.
 
 The test access port follows the IEEE 1149.1 state machine, with a 4-bit
 instruction register that captures 0b0101. TDO changes on the falling edge
-of ``tap_tck``. After ``tap_trst_n`` or five clocks with TMS at 1 the
-instruction is ``IDCODE``.
+of ``tap_tck`` and is 0 outside the Shift-DR and Shift-IR states. After a test
+reset or five clocks with TMS at 1 the instruction is ``IDCODE``. Like every
+reset, the test reset ends four ``tap_tck`` edges after ``tap_trst_n`` rises
+(section 6), so TMS must be held at 1 until then.
 
 .. table:: TAP instructions
 
@@ -258,8 +264,9 @@ instruction is ``IDCODE``.
 Codes not listed select ``BYPASS``. Macros 0 to 2 are the input FIFO's, 3 to 7
 the output FIFO's.
 
-The memory BIST runs March C- on all eight macros at once on ``clk``. While it
-runs, the datapath is held: no word is read from the input FIFO, nothing is
+The memory BIST runs March C- on all eight macros at once on ``clk``, and
+needs ``dig_clk`` running, because the input macros' write clock is handed
+over in both clock domains. While it runs, the datapath is held: no word is read from the input FIFO, nothing is
 written into the output FIFO, and digitizer words are dropped and counted. A
 core reset is needed after the BIST to resume operation; it also clears the
 status bits.
@@ -267,9 +274,13 @@ status bits.
 6 Resets
 ========
 
-Each clock domain has its own asynchronous active-low reset. Every reset is
-released, and its effect on logic is applied, synchronously in its own
-domain. The table says what a reset of one domain alone does.
+Each clock domain has its own asynchronous active-low reset, which is
+synchronized in its domain for assertion and release (specification, section
+6). A reset takes effect at the third rising edge of its clock after the port
+falls, and ends at the fourth rising edge after the port rises. From the
+next edge on, the domain works normally and its interface accepts a
+transfer. ``mem_valid`` and ``reg_ack`` are the exception, since they fall as
+soon as the port falls. The table says what a reset of one domain alone does.
 
 .. table:: Reset of one domain alone
 

@@ -188,9 +188,13 @@ where sign(0) is 0, mu_t and mu_L are the steps in ``CONTROL``, and a step is
 0 while its adaptation bit is 0. A pending register override replaces the
 computed value of its tap or level. The new thresholds are written into the
 bank of block b's parity, which block b has left by then, and are in force
-from block b+2. Blocks 0 and 1 use the values in the registers, overrides
-included, in the cycle of the read of block 0's first word (taps 0 and level
-128 after reset).
+from block b+2. The adaptation bits and steps are those in ``CONTROL`` in the
+cycle in which the update is computed.
+
+Blocks 0 and 1 use the newest register values, overrides included, in the
+cycle of the read of block 0's first word (taps 0 and level 128 after reset).
+That read also clears every pending override, so the update after block 0
+starts from those values.
 
 4.4 CTLE coefficient sets
 -------------------------
