@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module dfe_engine #(
-  parameter int SPECULATED_TAPS = 4
+  parameter int SPECULATED_TAPS = 3
 ) (
   // core
   input  logic         clk,
@@ -173,6 +173,7 @@ module dfe_engine #(
     .SPECULATED_TAPS (SPECULATED_TAPS)
   ) u_equalizer (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_sync_n       (core_rst_sync_n),
     .in_empty         (in_empty),
     .in_read          (in_read),
