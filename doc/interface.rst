@@ -43,8 +43,8 @@ clock named in the last column, and outputs change after that edge.
    ``tap_tdo``             out    1       north  ``tap_tck``, data out, changes on the falling edge
    ``test_mode``           in     1       north  static, 1 in every test mode
    ``scan_en``             in     1       north  1 while chains shift
-   ``scan_in``             in     40      north  chain inputs
-   ``scan_out``            out    40      north  chain outputs, 0 while ``test_mode`` is 0
+   ``scan_in``             in     44      north  chain inputs
+   ``scan_out``            out    44      north  chain outputs, 0 while ``test_mode`` is 0
    ======================  =====  ======  =====  =============================================
 
 In functional operation ``test_mode`` and ``scan_en`` must be 0.
@@ -252,14 +252,14 @@ reset, the test reset ends four ``tap_tck`` edges after ``tap_trst_n`` rises
 
 .. table:: TAP instructions
 
-   ==============  =======  ============  ==================================================
-   Instruction     Code     Data register  Content
-   ==============  =======  ============  ==================================================
-   ``IDCODE``      0b0001   32 bits       0x1DFE_0001
-   ``MBIST_CONTROL`` 0b1000 1 bit         1 at Update-DR starts the memory BIST
-   ``MBIST_STATUS``  0b1001 10 bits       0 done, 1 any fail, 9:2 fail of macro 7 to 0
-   ``BYPASS``      0b1111   1 bit         0 captured
-   ==============  =======  ============  ==================================================
+   =================  ======  =============  ============================================
+   Instruction        Code    Data register  Content
+   =================  ======  =============  ============================================
+   ``IDCODE``         0b0001  32 bits        0x1DFE_0001
+   ``MBIST_CONTROL``  0b1000  1 bit          1 at Update-DR starts the memory BIST
+   ``MBIST_STATUS``   0b1001  10 bits        0 done, 1 any fail, 9:2 fail of macro 7 to 0
+   ``BYPASS``         0b1111  1 bit          0 captured
+   =================  ======  =============  ============================================
 
 Codes not listed select ``BYPASS``. Macros 0 to 2 are the input FIFO's, 3 to 7
 the output FIFO's.

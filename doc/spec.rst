@@ -16,7 +16,7 @@ block is hardened once and placed four times.
 
 The block is one flat level built in ASAP7 and closed at 1.000 GHz at SS,
 0.63 V, 100 C. The ports and registers are given in `dfe_engine interface and
-register map`. ``SPECULATED_TAPS`` (N below) is 4.
+register map`. ``SPECULATED_TAPS`` (N below) is 3 (section 2.1).
 
 2 Units
 =======
@@ -45,7 +45,32 @@ The units are listed below with the clock that runs them.
 
 Macros, clock gates, synchronizers, reset synchronizers and the clock switch
 are instantiated through the wrappers ``sram_2clk``, ``clock_gate``,
-``sync_2ff``, ``reset_sync`` and ``clock_switch``.
+``sync_2ff``, ``reset_sync`` and ``clock_switch``. ``equalizer`` groups
+``engine_control``, ``ctle``, ``dfe`` and ``lms``.
+
+2.1 Size
+--------
+
+The plan estimated 47,000 cells, with 18,000 in the CTLE. ``SPECULATED_TAPS``
+may be 3, 4 or 5, and is set to the value whose synthesized size lies
+nearest the estimate. The table gives the first synthesis of the complete
+RTL for each value (project synthesis script, slow corner, before scan).
+
+.. table:: Cells by unit at the first synthesis
+
+   =====  ========  ======  ======  =====  =========  ========
+   N      Total     CTLE    DFE     LMS    Control    Others
+   =====  ========  ======  ======  =====  =========  ========
+   3      58,694    32,859  7,672   2,583  2,264      13,316
+   4      65,091    32,677  12,892  3,923  2,259      13,340
+   5      79,956    32,211  25,412  6,592  2,285      13,456
+   =====  ========  ======  ======  =====  =========  ========
+
+No value reaches 47,000, and N = 3 lies nearest. The CTLE alone is about
+32,000 cells, because its 80 multipliers (32 FIR, 32 prefix, 16 state and
+projection) work on 16-bit values and 10-bit powers. The corrected estimate
+is therefore the N = 3 figure, and the design is neither padded nor cut to
+meet the old one.
 
 3 Datapath
 ==========
@@ -60,22 +85,22 @@ of a signed w-bit number.
 
 .. table:: Formats
 
-   ==================  =========  ===============  ==================================
-   Quantity            Bits       Step             Range
-   ==================  =========  ===============  ==================================
-   sample x            10         1 LSB            -512 to 511
-   b0, b1              8          1/64             -2 to 127/64
-   a                   8 unsigned 1/256            0 to 255/256
-   power P(d) of a     10 unsigned 1/1024          0 to 1023/1024
-   CTLE value u, v, y  16         1/4 LSB          -8192 to 8191.75 LSB
-   CTLE sample         9          2 LSB            -512 to 510 LSB
-   slicer value z      11         1 LSB            -1024 to 1023
-   tap c(k)            9          1 LSB            -256 to 255
-   threshold T(h)      12         1 LSB            -2048 to 2047
-   equalized value E   13         1 LSB            -4096 to 4095
-   equalized sample    8          4 LSB            -512 to 508 LSB
-   data level L        10 unsigned 1 LSB           0 to 1023
-   ==================  =========  ===============  ==================================
+   ==================  ===========  =======  ====================
+   Quantity            Bits         Step     Range
+   ==================  ===========  =======  ====================
+   sample x            10           1 LSB    -512 to 511
+   b0, b1              8            1/64     -2 to 127/64
+   a                   8 unsigned   1/256    0 to 255/256
+   power P(d) of a     10 unsigned  1/1024   0 to 1023/1024
+   CTLE value u, v, y  16           1/4 LSB  -8192 to 8191.75 LSB
+   CTLE sample         9            2 LSB    -512 to 510 LSB
+   slicer value z      11           1 LSB    -1024 to 1023
+   tap c(k)            9            1 LSB    -256 to 255
+   threshold T(h)      12           1 LSB    -2048 to 2047
+   equalized value E   13           1 LSB    -4096 to 4095
+   equalized sample    8            4 LSB    -512 to 508 LSB
+   data level L        10 unsigned  1 LSB    0 to 1023
+   ==================  ===========  =======  ====================
 
 3.2 CTLE
 --------
@@ -150,10 +175,34 @@ two banks by that parity.
 ------------------------
 
 Every stage advances on every core cycle. An invalid word (a cycle with no
-read) passes as a bubble. From the cycle in which a word's read is issued to
-the input macros to the cycle in which its write is issued to the output
-macros is exactly 17 cycles. The state word fields 79 to 64 and 95 to 80
-show this latency for every block.
+read) passes as a bubble, and the CTLE and DFE loop registers hold through
+it. The stages are listed below by cycle, counted from the cycle in which
+the read is issued to the input macros.
+
+.. table:: Pipeline
+
+   =======  ==============================================================
+   Cycle    Work
+   =======  ==============================================================
+   0        read issued; valid, state-slot, parity and block-end flags start
+   1        input macros read; b0 and b1 selected by parity
+   2        FIR, powers for the first prefix level selected
+   3 to 6   Sklansky levels 0 to 3, one multiply-add with saturation each
+   7        CTLE state loop; 15 projection products
+   8        CTLE value y, CTLE sample and slicer value z
+   9        2^N comparators per lane against the bank of the word's parity
+   10       decision chains per group of four lanes, for every entering history
+   11       word candidates for every entering history
+   12       history loop, one copy per group of four lanes
+   13       E = z - T(h), summed from the taps of the word's block
+   14       equalized sample, LMS error sign
+   15       LMS agreement counts
+   16       output word selected (data or state word), LMS block totals
+   17       write issued to the output macros (pack register)
+   =======  ==============================================================
+
+The latency from read to write is exactly 17 cycles. The state word fields
+79 to 64 and 95 to 80 show it for every block.
 
 4 Adaptation
 ============
@@ -188,8 +237,13 @@ where sign(0) is 0, mu_t and mu_L are the steps in ``CONTROL``, and a step is
 0 while its adaptation bit is 0. A pending register override replaces the
 computed value of its tap or level. The new thresholds are written into the
 bank of block b's parity, which block b has left by then, and are in force
-from block b+2. The adaptation bits and steps are those in ``CONTROL`` in the
-cycle in which the update is computed.
+from block b+2.
+
+The update after block b is computed in cycle r+17, where r is the cycle of
+the read of block b's last word. It takes ``CONTROL`` from that cycle and
+every override whose write reached the core up to cycle r+16. A later
+override waits for the next update. The register reads show the new values
+from cycle r+18.
 
 Blocks 0 and 1 use the newest register values, overrides included, in the
 cycle of the read of block 0's first word (taps 0 and level 128 after reset).
@@ -202,7 +256,8 @@ starts from those values.
 The set a, b0 and b1 in force for block b+1 is chosen in the state slot of
 block b, the cycle after the read of block b's last word. The set for block
 0 is chosen in the cycle of the read of its first word. A written set is taken at the first
-state slot after its powers are ready (interface, section 4.1). The state
+state slot after its powers are ready, 16 cycles after the write reaches the
+core (interface, section 4.1). The state
 word of block b carries the set in force for block b+1.
 
 5 Memories
@@ -239,9 +294,14 @@ figures that rest on it are estimates. Write masks are tied high.
 
 Each reset is synchronized in its own domain for both assertion and release.
 Two flops with asynchronous clear give the release, and two further flops
-without reset give a level that changes only on the domain's clock. All
-state takes its reset synchronously from that level, so an assertion near a
-clock edge cannot move part of a register, such as a FIFO pointer. Port
+without reset give a level that changes only on the domain's clock. Every
+control register, counter, pointer, loop register and coefficient bank takes
+its reset synchronously from that level, so an assertion near a clock edge
+cannot move part of a register, such as a FIFO pointer. Feed-forward
+datapath registers and the gated threshold banks have no reset. Their
+contents are used only under a valid flag that is reset, and the banks are
+loaded at the read of block 0's first word, before any word reaches the
+comparators. Port
 outputs that qualify a transfer (``mem_valid``, ``reg_ack``) are also gated
 by the asynchronously asserted stage, so that they fall at once.
 

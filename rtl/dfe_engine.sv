@@ -42,8 +42,8 @@ module dfe_engine #(
   // scan
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [43:0]  scan_in,
+  output logic [43:0]  scan_out
 );
 
   // ----------------------------------------------------------------------------
