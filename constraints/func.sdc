@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------------
+# func.sdc
+# Functional-mode constraints of the equalizer engine
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk     -period 1000.0  [get_ports clk]
+create_clock -name dig_clk -period 1066.7  [get_ports dig_clk]
+create_clock -name reg_clk -period 10000.0 [get_ports reg_clk]
+create_clock -name tap_tck -period 10000.0 [get_ports tap_tck]
+
+set_clock_uncertainty -setup 30  [get_clocks {clk dig_clk}]
+set_clock_uncertainty -hold  8   [get_clocks {clk dig_clk}]
+set_clock_uncertainty -setup 300 [get_clocks {reg_clk tap_tck}]
+set_clock_uncertainty -hold  300 [get_clocks {reg_clk tap_tck}]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The register files have a typical view only, so they carry a wider derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
+
+# ============================================================================
+# Input macros' write clock
+# ============================================================================
+
+# The clock switch feeds the input macros' write pins from dig_clk in
+# operation and from clk during memory BIST. Once the tree is built, each
+# write pin carries one generated clock for each source, and the two are
+# exclusive by the switch. They need no clock group, because nothing else is
+# clocked behind the switch and no path joins them. The tree builder stops on
+# two clocks at one pin, so they wait for the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set input_macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] -filter "name == wclk"]
+
+    # Digitizer source of the switch, on the input macros' write pins
+    create_generated_clock -name write_clk_dig -source [get_ports dig_clk] -master_clock dig_clk \
+        -combinational $input_macro_clock_pins
+    # BIST source of the switch, on the same pins
+    create_generated_clock -name write_clk_bist -source [get_ports clk] -master_clock clk \
+        -combinational -add $input_macro_clock_pins
+
+    set_clock_uncertainty -setup 30 [get_clocks {write_clk_dig write_clk_bist}]
+    set_clock_uncertainty -hold  8  [get_clocks {write_clk_dig write_clk_bist}]
+}
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# Functional operation holds the test inputs low. A flow that wants hold
+# repair on the shift paths sets ::scan_inputs_free before sourcing this file.
+if {![info exists ::scan_inputs_free] || !$::scan_inputs_free} {
+    # Functional mode only, test logic held off
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode only, chains hold their data paths
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 15 [get_ports {mem_data[*] mem_last mem_valid}]
+
+# ============================================================================
+# Digitizer interface (dig_clk)
+# ============================================================================
+
+set dig_arrival [at_mean_arrival dig_clk]
+set_input_delay {*}$dig_arrival -max 450 [get_ports {dig_data[*] dig_valid}]
+set_input_delay {*}$dig_arrival -min 0   [get_ports {dig_data[*] dig_valid}]
+
+# ============================================================================
+# Memory link (clk)
+# ============================================================================
+
+set core_arrival [at_mean_arrival clk]
+set_input_delay  {*}$core_arrival -max 550 [get_ports mem_ready]
+set_input_delay  {*}$core_arrival -min 0   [get_ports mem_ready]
+set_output_delay {*}$core_arrival -max 550 [get_ports {mem_data[*] mem_last mem_valid}]
+set_output_delay {*}$core_arrival -min 0   [get_ports {mem_data[*] mem_last mem_valid}]
+
+# ============================================================================
+# Register port (reg_clk)
+# ============================================================================
+
+set reg_arrival [at_mean_arrival reg_clk]
+set_input_delay  {*}$reg_arrival -max 4000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay  {*}$reg_arrival -min 0    [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_arrival -max 4000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg_arrival -min 0    [get_ports {reg_ack reg_rdata[*]}]
+
+# ============================================================================
+# Test access port (tap_tck)
+# ============================================================================
+
+set tap_arrival [at_mean_arrival tap_tck]
+set_input_delay  {*}$tap_arrival -max 4000 [get_ports {tap_tms tap_tdi}]
+set_input_delay  {*}$tap_arrival -min 0    [get_ports {tap_tms tap_tdi}]
+set_output_delay {*}$tap_arrival -max 4000 [get_ports tap_tdo]
+set_output_delay {*}$tap_arrival -min 0    [get_ports tap_tdo]
+
+# ============================================================================
+# Asynchronous resets
+# ============================================================================
+
+# The register-port and test resets keep their interface's budget. The core
+# and digitizer resets have none, so they count from the clock edge.
+set_input_delay {*}$core_arrival -max 0    [get_ports rst_n]
+set_input_delay {*}$core_arrival -min 0    [get_ports rst_n]
+set_input_delay {*}$dig_arrival  -max 0    [get_ports dig_rst_n]
+set_input_delay {*}$dig_arrival  -min 0    [get_ports dig_rst_n]
+set_input_delay {*}$reg_arrival  -max 4000 [get_ports reg_rst_n]
+set_input_delay {*}$reg_arrival  -min 0    [get_ports reg_rst_n]
+set_input_delay {*}$tap_arrival  -max 4000 [get_ports tap_trst_n]
+set_input_delay {*}$tap_arrival  -min 0    [get_ports tap_trst_n]
+
+# The core reset is asserted at any time and released through synchronizers
+# in clk and dig_clk, so it is bounded by the shorter period, without hold.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Digitizer reset, asynchronous assertion, released in dig_clk
+set_max_delay 1066.7 -ignore_clock_latency -from [get_ports dig_rst_n]
+set_false_path -hold -from [get_ports dig_rst_n]
+
+# Register-port reset, asynchronous assertion, released in reg_clk
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Test reset, asynchronous assertion, released in tap_tck
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports tap_trst_n]
+set_false_path -hold -from [get_ports tap_trst_n]
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The Gray write pointer, the drop count and the BIST-time write data are
+# bounded by one clk period, because only synchronizers and the macros
+# take them.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks dig_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks dig_clk] -to [get_clocks clk]
+
+# The Gray read pointer, the BIST hold and the switch's handover are bounded
+# by one dig_clk period, because synchronizers take them.
+set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks dig_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks dig_clk]
+
+# The register request and its held fields are taken in clk behind the
+# synchronized request, and are bounded by one clk period.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The completion flag and the held read data are taken in reg_clk behind
+# the synchronized flag, and are bounded by one reg_clk period.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# The BIST start from the TAP is synchronized in clk and bounded by one clk
+# period.
+set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
+
+# The BIST status is held for the TAP, synchronized in tap_tck and bounded
+# by one tap_tck period.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    # Capture-register data meet the BIST write clock only at the macros'
+    # data mux, and are bounded by one clk period.
+    set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks dig_clk] -to [get_clocks write_clk_bist]
+    set_false_path -hold -from [get_clocks dig_clk] -to [get_clocks write_clk_bist]
+
+    # BIST data meet the digitizer write clock only at the same mux, and are
+    # bounded by one dig_clk period.
+    set_max_delay 1066.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks write_clk_dig]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks write_clk_dig]
+}
