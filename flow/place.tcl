@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# place.tcl
+# Buffering, detailed placement and timing repair
+# ----------------------------------------------------------------------------
+
+set from_stage 3_global_place
+source [file join [file dirname [info script]] setup.tcl]
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+
+save_stage 4_place
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set report $results_dir/4_place.rpt
+estimate_parasitics -placement
+report_design_area > $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+
+# Routing overflow, from a global route after the database is saved
+global_route -allow_congestion -verbose
