@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# Own checks and the continuous-integration sequence
+# ----------------------------------------------------------------------------
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS   = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+CHECK_ENV    = CHECK_LEFS="$(CHECK_LEFS)" CHECK_SIGNOFF=signoff/dfe_engine.toml CHECK_FLOW=flow
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+CHECK_DIR    = $(BUILD)/checks
+
+.PHONY: check-floorplan check-floorplan-fault check-model signoff-function signoff-early ci
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+check-floorplan: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/3_global_place.odb
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(PNR_DIR)/1_floorplan.def \
+	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DIR)/floorplan.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL|INFO)" $(CHECK_DIR)/floorplan.log; tail -5 $(CHECK_DIR)/floorplan.log; exit 1; }
+	@grep -E "^(PASS|FAIL|FLOORPLAN)" $(CHECK_DIR)/floorplan.log
+	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/3_global_place.def \
+	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DIR)/placed.log 2>&1 \
+	  || { grep -E "^(PASS|FAIL|INFO)" $(CHECK_DIR)/placed.log; tail -5 $(CHECK_DIR)/placed.log; exit 1; }
+	@grep -E "^(PASS|FAIL|INFO  chains|FLOORPLAN)" $(CHECK_DIR)/placed.log
+
+# The same check on a copy with one input macro turned and one digitizer pin
+# moved to the north edge must fail on exactly those two items.
+check-floorplan-fault: $(PNR_DIR)/3_global_place.odb
+	@mkdir -p $(CHECK_DIR)
+	python3 checks/damage_def.py $(PNR_DIR)/3_global_place.def $(CHECK_DIR)/damaged.def
+	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(CHECK_DIR)/damaged.def \
+	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DIR)/damaged.log 2>&1; \
+	  status=$$?; grep -E "^FAIL" $(CHECK_DIR)/damaged.log; \
+	  test $$status -eq 1 && grep -q "^FAIL  macros" $(CHECK_DIR)/damaged.log \
+	    && grep -q "^FAIL  pin_sides" $(CHECK_DIR)/damaged.log \
+	    && test "$$(grep -c '^FAIL' $(CHECK_DIR)/damaged.log)" -eq 2 \
+	  || { echo "floorplan check did not catch the damaged layout"; exit 1; }
+	@echo "floorplan check caught the damaged layout"
+
+# ============================================================================
+# Model
+# ============================================================================
+
+check-model:
+	timeout 600 python3 model/test_model.py
+
+# ============================================================================
+# Sign-off runs of the continuous integration
+# ============================================================================
+
+CI_ONLY ?= lock,design,bench,mutants
+
+signoff-function:
+	timeout 3600 $(SIGNOFF) run signoff/dfe_engine.toml --only $(CI_ONLY) --out $(BUILD)/signoff/ci_function \
+	  > $(BUILD)/signoff_ci_function.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff_ci_function.log; \
+	  test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci_function.log | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
+
+signoff-early: $(PNR_DIR)/3_global_place.odb
+	timeout 3600 $(SIGNOFF) run signoff/dfe_engine.toml --early $(PNR_DIR)/3_global_place.def --out $(BUILD)/signoff/ci_early \
+	  > $(BUILD)/signoff_ci_early.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff_ci_early.log; \
+	  test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci_early.log | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS ?= check-model signoff-function flow-ci eqcheck-placed signoff-early check-floorplan check-floorplan-fault
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=pass; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAIL; fi; \
+	  echo "=== $$step: $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Scan shift and reset X propagation
+# ============================================================================
+
+include tools/checks.mk
+
+SCAN_DEF    ?= $(PNR_DIR)/4_place.def
+SCAN_DIR     = $(CHECK_DIR)/scan
+RESET_X_RTL ?= $(RTL_FILES)
+RESET_X_DIR  = $(CHECK_DIR)/reset_x
+
+.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault
+
+check-scan:
+	$(CHECK_ENV) OPENROAD=$(OPENROAD) python3 checks/scan_shift.py prepare --def $(SCAN_DEF) --out $(SCAN_DIR)
+	@$(MAKE) --no-print-directory scan-shift-sim SCAN_DIR=$(SCAN_DIR)
+	python3 checks/scan_shift.py judge --out $(SCAN_DIR)
+
+# A copy with one scan input moved to a net elsewhere in the layout must fail.
+check-scan-fault:
+	@mkdir -p $(CHECK_DIR)/scan_fault
+	python3 checks/scan_damage.py $(SCAN_DEF) $(CHECK_DIR)/scan_fault/damaged.def
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(CHECK_DIR)/scan_fault/damaged.def \
+	  SCAN_DIR=$(CHECK_DIR)/scan_fault/run > $(CHECK_DIR)/scan_fault/check.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|SCAN SHIFT)" $(CHECK_DIR)/scan_fault/check.log; \
+	  test $$status -ne 0 && grep -q "^FAIL  chain" $(CHECK_DIR)/scan_fault/check.log \
+	    && grep -q "^SCAN SHIFT FAIL" $(CHECK_DIR)/scan_fault/check.log \
+	  || { echo "scan check did not catch the moved scan input"; exit 1; }
+	@echo "scan check caught the moved scan input"
+
+check-reset-x:
+	@$(MAKE) --no-print-directory reset-x-sim RESET_X_DIR=$(RESET_X_DIR)
+	@grep -E "^(resets|samples|X |RESET X)|RESET X FAIL" $(RESET_X_DIR)/sim.log || tail -5 $(RESET_X_DIR)/sim.log
+	@test "$$(cat $(RESET_X_DIR)/sim.status)" = 0 && grep -qx "RESET X PASS" $(RESET_X_DIR)/sim.log \
+	  || { echo "reset X check failed: $(RESET_X_DIR)/sim.log"; exit 1; }
+
+# A copy of the RTL without the output ring's head pointer reset must fail.
+check-reset-x-fault:
+	python3 checks/reset_damage.py $(CHECK_DIR)/reset_x_fault/rtl $(RTL_FILES)
+	@$(MAKE) --no-print-directory check-reset-x RESET_X_RTL="$(addprefix $(CHECK_DIR)/reset_x_fault/rtl/,$(RTL_FILES))" \
+	  RESET_X_DIR=$(CHECK_DIR)/reset_x_fault/run > $(CHECK_DIR)/reset_x_fault/check.log 2>&1; \
+	  status=$$?; grep -E "^(X |RESET X|reset X)" $(CHECK_DIR)/reset_x_fault/check.log; \
+	  test $$status -ne 0 && grep -q "^X at .* mem_valid" $(CHECK_DIR)/reset_x_fault/check.log \
+	  || { echo "reset X check did not catch the missing reset"; exit 1; }
+	@echo "reset X check caught the missing reset"

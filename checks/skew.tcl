@@ -1,0 +1,194 @@
+# ----------------------------------------------------------------------------
+# skew.tcl
+# Core clock skew over registers and macro clock pins
+# ----------------------------------------------------------------------------
+
+# Run in openroad, once for each corner, with these environment variables:
+#   SKEW_DEF        the routed layout
+#   SKEW_SDC        functional constraints
+#   SKEW_CORNER     slow, typical or fast
+#   SKEW_SPEF       parasitics of the layout; without it they are estimated
+#                   from the placement
+#   SKEW_LIMIT_PS   optional, default 80
+#   CHECK_FLOW      folder of the flow scripts
+#
+# A generated clock's latency mixes corners when several are loaded, so each
+# corner has a session of its own.
+
+set limit_ps           80.0
+set core_clock         clk
+set bist_clock         write_clk_bist
+set input_macro        fakeregfile_64x64
+set output_macro       fakeregfile_128x64
+set core_macro_pins    13
+set switched_pins      3
+
+proc fail {message} {
+  puts "FAIL  skew  $message"
+  exit 1
+}
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "environment variable $name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  return $path
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+set corner [need_env SKEW_CORNER]
+if {![dict exists {slow SS typical TT fast FF} $corner]} {
+  fail "unknown corner $corner"
+}
+set tag [dict get {slow SS typical TT fast FF} $corner]
+if {[info exists ::env(SKEW_LIMIT_PS)] && $::env(SKEW_LIMIT_PS) ne ""} {
+  set limit_ps $::env(SKEW_LIMIT_PS)
+  if {![string is double -strict $limit_ps]} {
+    fail "SKEW_LIMIT_PS is not a number: $limit_ps"
+  }
+}
+
+source [need_file [file join [need_env CHECK_FLOW] kit.tcl]]
+foreach lib [concat [string map [list _SS_ _${tag}_] $cell_libs] $macro_libs] {
+  read_liberty [need_file $lib]
+}
+read_lef [need_file $tech_lef]
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef [need_file $lef]
+}
+read_def [need_file [need_env SKEW_DEF]]
+
+set ::clock_tree_built 1
+read_sdc [need_file [need_env SKEW_SDC]]
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
+  read_spef [need_file $::env(SKEW_SPEF)]
+  set parasitics "extracted"
+} else {
+  source [need_file $platform_dir/setRC.tcl]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated"
+}
+sta::worst_slack_cmd max
+
+# ============================================================================
+# Latency of one sink
+# ============================================================================
+
+# Midway between early and late arrival of the clock's active edge at the
+# pin, in ps, from the paths that the timer keeps at its vertex. The pin
+# transition must match the clock edge, since an inverted arrival is the
+# other edge.
+proc latency {pin clock edge} {
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
+  set edge_time [[sta::find_clock $clock] time $edge]
+  set early {}
+  set late {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ [v^](min|max) (\S+) ([v^]) \(clock prop\)} [$path tag] -> kind name clock_mark]} {
+        continue
+      }
+      if {$name ne $clock || $clock_mark ne $mark} continue
+      lappend [expr {$kind eq "min" ? "early" : "late"}] [expr {([$path arrival] - $edge_time) * 1e12}]
+    }
+    $paths finish
+  }
+  if {![llength $early] || ![llength $late]} {
+    fail "no propagated arrival of $clock at [get_full_name $pin]"
+  }
+  expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}
+}
+
+# ============================================================================
+# Sinks
+# ============================================================================
+
+set sinks {}
+foreach edge {rise fall} {
+  foreach pin [all_registers -${edge}_clock $core_clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    lappend sinks [list register $pin $core_clock $edge]
+  }
+}
+set register_count [llength $sinks]
+if {$register_count == 0} {
+  fail "no register is clocked by $core_clock"
+}
+
+set macro_count 0
+set switched_count 0
+foreach master [list $input_macro $output_macro] {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    foreach name {rclk wclk} {
+      set pin [get_pins -of_objects $cell -filter "name == $name"]
+      if {$master eq $input_macro && $name eq "wclk"} {
+        lappend sinks [list switched $pin $bist_clock rise]
+        incr switched_count
+      } else {
+        lappend sinks [list macro $pin $core_clock rise]
+        incr macro_count
+      }
+    }
+  }
+}
+if {$macro_count != $core_macro_pins || $switched_count != $switched_pins} {
+  fail "expected $core_macro_pins macro clock pins and $switched_pins behind the switch, found $macro_count and $switched_count"
+}
+
+# ============================================================================
+# Skew
+# ============================================================================
+
+set times {}
+set earliest ""
+set latest ""
+foreach sink $sinks {
+  lassign $sink kind pin clock edge
+  set time [latency $pin $clock $edge]
+  lappend times $time
+  dict lappend by_kind $kind $time
+  if {$earliest eq "" || $time < [lindex $earliest 0]} {
+    set earliest [list $time [get_full_name $pin]]
+  }
+  if {$latest eq "" || $time > [lindex $latest 0]} {
+    set latest [list $time [get_full_name $pin]]
+  }
+}
+
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+puts [format "SKEW  corner %s, parasitics %s, %d registers, %d macro pins, %d switched pins" \
+  $corner $parasitics $register_count $macro_count $switched_count]
+foreach kind {register macro switched} {
+  set values [dict get $by_kind $kind]
+  puts [format "SKEW  %-9s latency %6.1f to %6.1f ps, mean %6.1f ps" $kind \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+puts [format "SKEW  earliest %6.1f ps at %s" {*}$earliest]
+puts [format "SKEW  latest   %6.1f ps at %s" {*}$latest]
+
+set detail [format "corner %s: skew %.1f ps over %d sinks, mean latency %.1f ps, limit %.1f ps" \
+  $corner $skew [llength $times] $mean $limit_ps]
+if {$skew > $limit_ps} {
+  puts "FAIL  skew  $detail"
+  exit 1
+}
+puts "PASS  skew  $detail"
