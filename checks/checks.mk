@@ -12,7 +12,7 @@ OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
 CHECK_DIR    = $(BUILD)/checks
 
-.PHONY: check-floorplan check-floorplan-fault check-model signoff-function signoff-early ci
+.PHONY: check-floorplan check-floorplan-fault check-model signoff-function signoff-early ci check-scan-placed
 
 # ============================================================================
 # Floorplan and scan targets
@@ -70,7 +70,8 @@ signoff-early: $(PNR_DIR)/3_global_place.odb
 # Continuous integration
 # ============================================================================
 
-CI_STEPS ?= check-model signoff-function flow-ci eqcheck-placed signoff-early check-floorplan check-floorplan-fault
+CI_STEPS ?= check-model signoff-function flow-ci eqcheck-placed signoff-early check-floorplan check-floorplan-fault \
+            check-scan-placed check-reset-x
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -129,3 +130,7 @@ check-reset-x-fault:
 	  test $$status -ne 0 && grep -q "^X at .* mem_valid" $(CHECK_DIR)/reset_x_fault/check.log \
 	  || { echo "reset X check did not catch the missing reset"; exit 1; }
 	@echo "reset X check caught the missing reset"
+
+# The chains as stitched after global placement, the last stage that CI builds
+check-scan-placed: $(PNR_DIR)/3_global_place.odb
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(PNR_DIR)/3_global_place.def

@@ -311,3 +311,181 @@ the write side through a synchronizer of its own in the ``dig_clk`` domain.
 In ``shift`` mode all four clocks run at 10 ns, ``test_mode`` and ``scan_en``
 are 1, the clock switch selects its functional source, and the reset
 synchronizers pass their ports through.
+
+7 Floorplan
+===========
+
+The outline is sized from the synthesized netlist after the flop swap, at
+52% utilization (standard cells and macros over the core) and an aspect
+ratio of 1.4, long side east-west. Data flow west to east, and the floorplan
+follows it. The figures below are those of the first placement at three
+speculated taps (run 2).
+
+.. table:: Outline
+
+   ===============================  ==========================================
+   Item                             Value
+   ===============================  ==========================================
+   cell area after the flop swap    9,295 um2
+   macro area                       2,107 um2 (three 64x64, five 128x64)
+   core                             176.094 x 124.740 um, 2.16 um inside the die
+   die                              180.414 x 129.060 um (ratio 1.398)
+   utilization                      51.9%
+   ===============================  ==========================================
+
+A 20 x 20 um keep-out at the southwest corner of the die holds the channel's
+process monitor and thermal sensor. It has a hard placement blockage and
+routing blockages on M1 to M7, the rows under it start east of it, and no
+supply shape on M1 to M7 crosses it. The digitizer capture registers use a
+20 um strip along the west edge above it. The three input macros stand in
+one column east of that strip, turned to MY so that their pins face east
+toward the read side. The five output macros stand in two columns near the
+east edge, three in the western one and two in the eastern one, with their
+pins facing west toward the packing logic. A 15 um channel separates the
+columns and a 15 um link strip lies east of them, because rows narrower than
+14 um beside a macro get no taps. Macros block M1 to M4, so wires pass over
+them on M5 to M7.
+
+Pins lie on their interface's edge in bus order: the digitizer on the west
+edge and the memory link on the east edge, both on M4 and M6, and the
+register port, TAP, scan, clocks and resets on the north edge on M5 and M7.
+
+8 Power grid and IR drop
+========================
+
+Signals use M2 to M7, and M8 and M9 carry power only. The grid has cell
+rails on M1 and M2, straps on M5, M6 and M7, and power-only meshes on M8
+(horizontal) and M9 (vertical). Macros join the grid through M5 straps over
+their M4 supply pins.
+
+.. table:: Grid
+
+   =====  ===========  ==========  ===============================
+   Layer  Width (um)   Pitch (um)  Via to the layer above
+   =====  ===========  ==========  ===============================
+   M1/M2  0.018        rows        stacked to M5
+   M5     0.120        5.4         V5 arrays
+   M6     0.288        5.4         cut pitch 0.078
+   M7     0.544        10.8        cut pitch 0.078
+   M8     1.600        5.4         cut pitch 0.114
+   M9     1.600        5.4         bumps
+   =====  ===========  ==========  ===============================
+
+The bumps of the chip's staggered 50 um array are the only feed points.
+VDD sites lie at (25 + 50i, 25 + 50j) um and VSS sites at (50 + 50i, 50 +
+50j) um from the die's lower-left corner, and a site is used when its 16 um
+pad lies inside the die and clear of the keep-out. Each bump feeds the grid
+where the M9 straps cross under its pad.
+
+For the outline of section 7 the VDD rail has five sites, (25, 75), (75,
+25), (75, 75), (125, 25) and (125, 75), and the VSS rail six, (50, 50), (50,
+100), (100, 50), (100, 100), (150, 50) and (150, 100). The VDD site at (25,
+25) lies over the keep-out. The VDD row at y = 125 and the column at x = 175
+are lost, because a die needs 133 um of height and 183 um of width to hold
+their pads. VDD is therefore weakest along the north edge and at the east
+end, where the output macros and the link strip sit. An outline of 186.3 x
+133.1 um (48.9% utilization) would bring eleven VDD sites, and the outline
+is frozen only after the first IR analysis decides between the two.
+
+The specification's limit is 3% per rail at 1.25 times the power-virus
+power. Static drop scales with current, so the sign-off limit is 2.4% (16.8
+mV of 0.70 V at the typical corner) at the workload's own power. The block
+is one level, so the whole limit is its own.
+
+9 Clock trees
+=============
+
+The core tree is built from the north ``clk`` pin and includes the 13 macro
+clock pins, balanced with the registers. In memory BIST the three input
+macros' write pins join the core domain through the clock switch, so the
+switch is fed from an early point of the tree. The skew target is 80 ps over
+all core-domain sinks, those three pins included, at every corner. Clock
+wires are estimated on M5, and the trunk is routed at double width and
+spacing. Clock gates (``clock_gate``, cell ICGx1 with its test enable on
+``scan_en``) gate the LMS threshold banks, which load once per block. The
+``dig_clk`` tree serves the west strip and, through the switch, the input
+macros' write pins. The ``reg_clk`` and ``tap_tck`` trees stay in the north
+band.
+
+10 Test
+=======
+
+Full scan uses ASAP7's scan flops, which have only a QN output and no
+asynchronous reset, so chains invert and every flop takes its reset
+synchronously. Flops are swapped after the floorplan and stitched by
+location after a first global placement. Each clock domain gets
+ceil(flops / 270) chains, balanced in length, and no chain ends on a
+synchronizer's first stage. Only the reset synchronizers' flops stay out of
+the chains. Scan outputs are gated by ``test_mode``, and ``scan_en`` has its
+own buffer tree.
+
+.. table:: Scan chains at the first placement
+
+   ==========  ==========  ======  ===============
+   Domain      Flops       Chains  Flops per chain
+   ==========  ==========  ======  ===============
+   clk         10,820      41      263 to 264
+   dig_clk     258         1       258
+   reg_clk     69          1       69
+   tap_tck     66          1       66
+   ==========  ==========  ======  ===============
+
+The memory BIST runs March C- on all eight macros in parallel through the
+TAP (interface, section 5).
+
+11 Timing budgets
+=================
+
+A register-to-register path in the core domain has about 920 ps, because
+the 1,000 ps period loses 30 ps to uncertainty and 5% to on-chip variation.
+The macros' read data appear 218 ps after the clock, 240 ps with the 10%
+typical-view derate, and go straight into a register. Every macro input
+needs about 55 ps of hold at every corner. The port budgets follow from the
+interface delays.
+
+.. table:: Port budgets
+
+   ==============================  ==========  =========================================
+   Path                            Budget      Derivation
+   ==============================  ==========  =========================================
+   digitizer input to capture      617 ps      1,066.7 ps period minus 450 ps input delay
+   link register to ``mem_*``      450 ps      1,000 ps period minus 550 ps output delay
+   ``mem_ready`` to port register  450 ps      1,000 ps period minus 550 ps input delay
+   register port and TAP           6,000 ps    10 ns period minus 4.0 ns each way
+   ==============================  ==========  =========================================
+
+Placed timing at SS in ``func``, with scan flops, clock gates, 5% on-chip
+variation and the uncertainty, must be within 50 ps of the period before
+routing starts. The first placement met the period with 32 ps to spare
+(run 2). SLVT cells are at most 35% of cells, so synthesis maps to RVT and
+LVT and SLVT is left to repair.
+
+12 Verification
+===============
+
+The self-checking testbench runs the design at its ports, with a
+bit-exact model of sections 3 and 4. Each run is selected by ``+test=NAME``.
+Every run prints ``FIGURE latency_cycles`` from the state words and fails if
+the latency differs from 17 or varies.
+
+.. table:: Testbench runs
+
+   ================  ==============================================================
+   Run               Content
+   ================  ==============================================================
+   workload          the power virus: 20,000 cycles, full-swing random samples on
+                     every digitizer cycle, adaptation on, ``mem_ready`` high
+   throughput        ``dig_clk`` at the core period for 40 blocks, no drops, prints
+                     ``FIGURE ui_per_cycle``
+   adaptation        ISI channel with a large main cursor, taps converging, every
+                     word and update compared with the model, a large tap step
+   coefficients      CTLE and tap writes at random points, near block ends too,
+                     every block replayed from its state word
+   backpressure      single-cycle and random ``mem_ready`` drops, stalls across
+                     block ends and over three blocks
+   reset_core        core reset alone in mid-traffic, access right after it
+   reset_dig         digitizer reset alone, at many phases near ``dig_clk`` edges
+   reset_reg         register-port reset alone, access right after it
+   reset_tap         test reset alone, access right after it
+   mbist             March C- on all eight macros through the TAP
+   ================  ==============================================================

@@ -35,6 +35,17 @@ modes          = ["func"]
 uncertainty_ns = [0.008, 0.030]
 
 # ============================================================================
+# Scan inputs in functional mode
+# ============================================================================
+
+# Functional mode never selects the chains' SI pins, so the scan inputs keep
+# the shift mode's 40% share of the clk period there.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
