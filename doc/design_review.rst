@@ -30,89 +30,91 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - serious
      - Every block-constant coefficient is held in two banks, selected by a block parity that travels with each word. The standby bank is written only after the old block has left its last reading stage (specification, sections 3.4 and 4.3).
      - adaptation, coefficients
-     - STATUS1
+     - passes
    * - 2
      - A registered ``mem_ready`` loses or repeats a word when ready drops for one edge.
      - serious
      - ``mem_ready`` drives the port register's load enable directly, and a registered copy paces FIFO reads through a three-entry ring, since read data arrive two cycles after the read.
      - backpressure
-     - STATUS2
+     - passes
    * - 3
      - A sustained 16 UI per cycle is impossible, since every block's state word takes one of 129 link slots.
      - serious
      - The datapath takes 16 UI on every cycle that carries a word. The goal is at least 15.8 UI per cycle, against a ceiling of 2048/129 = 15.88.
      - throughput
-     - STATUS3
+     - passes, 15.876
    * - 4
      - A state word that finds the output FIFO full is dropped, so the next block cannot be replayed.
      - serious
      - A state word waits in a holding register, and data words arriving meanwhile are dropped and counted (interface, section 3.3).
      - backpressure
-     - STATUS4
+     - passes
    * - 5
      - A digitizer reset alone sends a multi-bit Gray jump across the pointer synchronizer.
      - serious
      - Both pointers are cleared only by the core reset. The digitizer reset clears the capture register and blocks writes, and dropped words are counted.
      - reset_dig, reset_core
-     - STATUS5
+     - passes
    * - 6
      - CTLE coefficient writes near a block end take effect a block late, b0 and b1 have no switch point, and the state word does not carry them.
      - serious
      - a, b0 and b1 take effect together at a block boundary after the powers of a are ready, and the state word carries the set in force.
      - coefficients
-     - STATUS6
+     - passes
    * - 7
      - A Kogge-Stone prefix needs about 29,000 cells against the 18,000 estimate.
      - moderate
      - Sklansky prefix with 32 multiply-adds in four levels. The estimate is corrected from the first synthesis (specification, section 2.1).
      - first synthesis (run 1)
-     - STATUS7
+     - done (runs/01)
    * - 8
      - 32 scan chains cannot hold about 8,800 core flops at 300 each.
      - moderate
      - Each domain gets ceil(flops/270) chains, fixed at the first synthesis (44 in all).
      - floorplan check; scan shift simulation
-     - STATUS8
+     - passes at placement
    * - 9
      - VSS is weakest at the east end of a die under 158 um wide.
      - serious
      - Both rails are budgeted, and the floorplan check lists each rail's bump sites. The die is wider than 158 um, and the IR ECO adds straps at both ends.
      - floorplan check; sign-off ir with maps before and after the ECO
-     - STATUS9
+     - open, no routed grid
    * - 10
      - The switched write clocks of the input macros arrive about 110 ps late in BIST.
      - moderate
      - The clock switch is fed from an early point of the core tree, and the skew script counts the three write pins.
      - skew script; mbist on the final netlist
-     - STATUS10
+     - open, no clock tree
    * - 11
      - An 8-bit equalized sample at the CTLE step clips a 180-step main cursor.
      - moderate
      - The equalized sample is reported at twice the CTLE sample's step, and the LMS uses the unrounded value.
      - adaptation
-     - STATUS11
+     - passes
    * - 12
      - A link stall of about three blocks finds the single holding register full, so a state word is lost and the next block cannot be replayed.
      - serious
      - Two holding registers keep the first and the newest state word with a lost count, and data resume only at a block start after every waiting state word is written.
      - backpressure (long stall)
-     - STATUS12
+     - passes
    * - 13
      - An asynchronous assertion of ``dig_rst_n`` near a ``dig_clk`` edge changes the write enable inside the pointer flops' setup window and can move some pointer bits.
      - serious
      - Every reset synchronizer adds two plain flops, so that all state, the write block included, sees a reset level that changes only on its own clock (specification, section 6).
      - reset_dig; sign-off crossings
-     - STATUS13
+     - bench passes, crossings open
    * - 14
      - a, b0 and b1 written one at a time can meet a block boundary between writes, and a block then runs with an unintended gain.
      - serious
      - The set is one 32-bit register, so one write supplies it whole.
      - coefficients
-     - STATUS14
+     - passes
 
 2 Status
 ========
 
-The status of each finding is given by the runs in the project's run table
-and the testbench results in the README. A finding whose covering run does
-not yet exist or does not pass is open.
+A status of "passes" means that the named testbench runs passed in the
+sign-off command's bench check and in Poppy at commit 7f7f8c6, or that the
+named own check passed on the placed layout of run 2. Findings 9 and 10 wait
+for the clock tree, the routed grid and a whole sign-off run, and the
+crossings check of finding 13 runs only on the final netlist.
