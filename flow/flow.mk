@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # flow.mk
-# Floorplan and placement stages of the layout
+# Layout stages from floorplan to GDS
 # ----------------------------------------------------------------------------
 
 PNR_DIR     ?= $(BUILD)/pnr
