@@ -134,3 +134,32 @@ check-reset-x-fault:
 # The chains as stitched after global placement, the last stage that CI builds
 check-scan-placed: $(PNR_DIR)/3_global_place.odb
 	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(PNR_DIR)/3_global_place.def
+
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+
+# Rebuilds every stage to GDS, runs the sign-off command in full and then the
+# own checks on the final layout. Only SIGNOFF PASS with every check passing
+# signs the block off; each step still runs after an earlier one fails.
+SIGNOFF_OUT   ?= $(BUILD)/signoff/dfe_engine
+SIGNOFF_STEPS ?= check-floorplan check-scan-final check-reset-x check-skew check-slvt
+
+.PHONY: signoff check-scan-final
+
+check-scan-final: $(PNR_DIR)/6_final.def
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(PNR_DIR)/6_final.def SCAN_DIR=$(CHECK_DIR)/scan_final
+
+signoff:
+	@$(MAKE) --no-print-directory gds || exit 1
+	@mkdir -p $(dir $(SIGNOFF_OUT)); \
+	timeout 10800 $(SIGNOFF) run signoff/dfe_engine.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|OPEN|N/A)|^SIGNOFF|^figures" $(SIGNOFF_OUT).log; \
+	  verdict=$$(tail -1 $(SIGNOFF_OUT).log); failed=0; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff_$$step.log 2>&1; then echo "pass  $$step"; \
+	    else echo "FAIL  $$step ($(BUILD)/signoff_$$step.log)"; failed=1; fi; \
+	  done; \
+	  echo "sign-off command exit $$status: $$verdict"; \
+	  test $$failed -eq 0
