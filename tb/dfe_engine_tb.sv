@@ -387,8 +387,12 @@ module dfe_engine_tb;
   int          scan_length;
   logic [31:0] scan_data_in;
   logic [31:0] scan_data_out;
+  realtime     scan_capture_time;
+  realtime     scan_update_time;
 
-  // From Run-Test/Idle through Shift-DR (or Shift-IR) and back to Run-Test/Idle
+  // From Run-Test/Idle through Shift-DR (or Shift-IR) and back to Run-Test/Idle.
+  // The capture time is the edge that leaves Capture-DR, the update time the
+  // edge that enters Update-DR, the earliest one that can act on the data.
   initial forever begin
     bit tdo;
     wait (scan_pending);
@@ -397,11 +401,13 @@ module dfe_engine_tb;
     if (scan_instruction) tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
+    scan_capture_time = $realtime;
     for (int i = 0; i < scan_length; i++) begin
       tap_step(i == scan_length - 1, scan_data_in[i], tdo);
       scan_data_out[i] = tdo;
     end
     tap_step(1'b1, 1'b0, tdo);
+    scan_update_time = $realtime;
     tap_step(1'b0, 1'b0, tdo);
     scan_pending = 1'b0;
   end
@@ -430,25 +436,32 @@ module dfe_engine_tb;
       board.fail($sformatf("IDCODE %s reads %08h, expected %08h", when, value, IDCODE_VALUE));
   endtask
 
+  realtime bist_start_time;
+  realtime bist_done_time;
+
   task automatic bist_start();
     logic [31:0] unused;
     tap_instruction(IR_MBIST_CONTROL);
     tap_shift(1'b0, 1, 32'd1, unused);
+    bist_start_time = scan_update_time;
   endtask
 
-  task automatic bist_wait_done();
+  // Polls MBIST_STATUS with idle cycles between the scans
+  task automatic bist_wait_done(int idle = 20);
     logic [31:0] status;
     int polls;
     tap_instruction(IR_MBIST_STATUS);
     polls = 0;
     do begin
-      repeat (20) tap_idle();
+      repeat (idle) tap_idle();
       tap_shift(1'b0, 10, 32'd0, status);
       polls++;
     end while (status[0] !== 1'b1 && polls < 400);
+    bist_done_time = scan_capture_time;
     if (status[0] !== 1'b1) board.fail($sformatf("memory BIST not done after %0d polls (status %03h)", polls, status[9:0]));
     else if (status[9:1] !== '0) board.fail($sformatf("memory BIST reports a fault, status %03h", status[9:0]));
-    else $display("[%0.3f ns] memory BIST done, status %03h", $realtime, status[9:0]);
+    else $display("[%0.3f ns] memory BIST done, status %03h, seen %0.1f ns after the start",
+                  $realtime, status[9:0], bist_done_time - bist_start_time);
   endtask
 
   // ==========================================================================
@@ -687,6 +700,14 @@ module dfe_engine_tb;
         if (board.chance(30)) coefficient_write(board.random_range(0, 99));
       end
     end
+
+    // Prefix saturation at every level: a of 255/256, b0 and b1 at one limit,
+    // full-scale words of either sign
+    wait_blocks(1);
+    board.word_mode = WORDS_SWING;
+    reg_write(REG_CTLE_COEF, 32'h007F_7FFF);
+    wait_blocks(3);
+    reg_write(REG_CTLE_COEF, 32'h0080_80FF);
     wait_blocks(4);
     drain_and_check();
     $display("[%0.3f ns] %0d written CTLE sets and %0d overrides seen in force", $realtime, board.sets_applied, board.overrides_applied);
@@ -920,9 +941,39 @@ module dfe_engine_tb;
     bist_wait_done();
   endtask
 
+  // March C- writes every word five times, and a macro takes one write per
+  // clk cycle, so done cannot come sooner on the 128-word macros
+  localparam int BIST_MIN_CYCLES = 5 * 128;
+
+  bit bist_polling = 1'b0;
+
+  // STATUS bit 1 set and the input drop count growing until done is seen
+  task automatic check_bist_hold();
+    logic [31:0] value;
+    int drops;
+    int reads;
+    drops = -1;
+    reads = 0;
+
+    // The start crosses from tap_tck into the core domain, so the first read waits
+    repeat (40) @(posedge tap_tck);
+    while (bist_polling) begin
+      reg_read(REG_STATUS, value);
+      if (value[1] !== 1'b1) board.fail($sformatf("STATUS %08h: bit 1 not set while the BIST runs", value));
+      reg_read(REG_DROPS, value);
+      if (int'(value[15:0]) <= drops)
+        board.fail($sformatf("input drop count %0d, no higher than %0d at the previous read during the BIST", value[15:0], drops));
+      drops = int'(value[15:0]);
+      reads++;
+    end
+    $display("[%0.3f ns] %0d reads of STATUS and DROPS during the BIST, input drop count %0d", $realtime, reads, drops);
+    if (reads < 2) board.fail($sformatf("only %0d register reads while the BIST ran", reads));
+  endtask
+
   task automatic run_mbist();
     logic [31:0] value;
     logic [31:0] status;
+    real elapsed;
     start_up();
     valid_percent = 100;
     start_traffic();
@@ -936,12 +987,22 @@ module dfe_engine_tb;
     bist_hold = 1'b1;
     bist_start();
 
-    // Digitizer words are dropped and counted while the BIST runs
+    // Hold seen from the register port while the TAP polls for done
     traffic_on = 1'b1;
-    repeat (40) @(posedge tap_tck);
+    bist_polling = 1'b1;
+    fork
+      begin
+        bist_wait_done(0);
+        bist_polling = 1'b0;
+      end
+      check_bist_hold();
+    join
+    elapsed = (bist_done_time - bist_start_time) / clk_period;
+    if (elapsed < real'(BIST_MIN_CYCLES))
+      board.fail($sformatf("memory BIST done %0.0f core cycles after Update-DR, sooner than the %0d writes of March C-",
+                           elapsed, BIST_MIN_CYCLES));
     reg_read(REG_STATUS, value);
-    if (value[1] !== 1'b1) board.fail($sformatf("STATUS %08h: bit 1 not set while the BIST runs", value));
-    bist_wait_done();
+    if (value[1] !== 1'b1) board.fail($sformatf("STATUS %08h: bit 1 cleared after the BIST, before the core reset", value));
     traffic_on = 1'b0;
     reg_read(REG_DROPS, value);
     if (value[15:0] == 16'd0) board.fail("no digitizer word was counted as dropped during the BIST");

@@ -243,6 +243,7 @@ package dfe_model_pkg;
 
   localparam int WORDS_RANDOM  = 0;
   localparam int WORDS_CHANNEL = 1;
+  localparam int WORDS_SWING   = 2;
 
   localparam realtime NEVER = 1.0e15;
 
@@ -379,11 +380,15 @@ package dfe_model_pkg;
       return x;
     endfunction
 
+    // Swing words hold one full-scale sample, of a random sign, in every lane
     function logic [191:0] make_word(int index);
       logic [191:0] word;
       int unsigned bits;
+      int swing;
+      swing = chance(50) ? 511 : -512;
       for (int i = 0; i < LANES; i++) begin
         if (word_mode == WORDS_CHANNEL) word[10*i +: 10] = 10'(channel_sample());
+        else if (word_mode == WORDS_SWING) word[10*i +: 10] = 10'(swing);
         else begin
           bits = random32();
           word[10*i +: 10] = bits[9:0];
