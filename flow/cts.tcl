@@ -61,7 +61,7 @@ foreach clock [all_clocks] {
     }
     if {$bare} {
       insert_buffer -net [$net getName] -buffer_cell $tree_buffer \
-        -buffer_name ${port}_root -net_name ${port}_root
+        -buffer_name ${port}_root -net_name ${port}_root_net
       puts "cts: $port had no tree and got one buffer"
     }
   }
@@ -87,7 +87,9 @@ while {[llength $pending]} {
   }
 }
 
-# Leaf buffers: tree buffers that drive register clock pins
+# Leaf buffers: tree buffers that drive register clock pins. A buffer that
+# feeds only clock gates sits a level or two above the registers, since the
+# gated branches start early, so it is no leaf here.
 set leaf_buffers {}
 foreach net $tree_nets {
   set driver ""
@@ -95,7 +97,7 @@ foreach net $tree_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       set driver [$iterm getInst]
-    } elseif {[$iterm isClocked]} {
+    } elseif {[$iterm isClocked] && [[$iterm getInst] findITerm GCLK] eq "NULL"} {
       set clocked 1
     }
   }
@@ -181,16 +183,16 @@ puts "cts: $trunk_count trunk nets on clock_trunk, $index macro clock buffers"
 # ----------------------------------------------------------------------------
 
 # The port budgets count from the tree's mean arrival, and the write clocks
-# behind the clock switch exist only now, so the constraints are read again.
+# behind the clock switch exist only now, so the constraints are read again,
+# with the shift mode beside the functional one.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_modes
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup at the slow corner, hold at the fast one. Hold cells take some setup
+# Setup and hold at both corners of both modes. Hold cells take some setup
 # slack, so setup is repaired once more after them.
 set setup_margin 5.0
 set hold_margin  10.0
@@ -200,6 +202,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 
@@ -225,3 +228,4 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 5 -digits 1 >> $report

@@ -232,6 +232,11 @@ foreach name [concat $clock_ports [bus_order *rst_n] [bus_order reg_*] [bus_orde
     lappend north $name
   }
 }
+# The core reset fans out over the whole core and gates mem_valid at the
+# east edge without a register between, so its pin stands mid-edge.
+set north [lsearch -all -inline -not -exact $north rst_n]
+set north [linsert $north [expr {[llength $north] / 2}] rst_n]
+
 set placed [llength [concat $west $east $north]]
 if {$placed != [llength [$block getBTerms]]} {
   error "floorplan: $placed of [llength [$block getBTerms]] ports have an edge"

@@ -6,13 +6,14 @@
 PNR_DIR     ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(NETLIST)
 PNR_SDC     ?= constraints/func.sdc
+SHIFT_SDC   ?= constraints/shift.sdc
 IMAGE_TOOL  ?= openroad
 STAGE_LIMIT ?= 1800
 PNR_DIE     ?=
 
 # PNR_RUN comes from the tool make include: it runs one script and exits.
-PNR_ENV = DESIGN=$(TOP) PNR_RESULTS=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PNR_DIE="$(PNR_DIE)"
-FLOW_COMMON = flow/kit.tcl flow/setup.tcl $(PNR_SDC)
+PNR_ENV = DESIGN=$(TOP) PNR_RESULTS=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIE="$(PNR_DIE)"
+FLOW_COMMON = flow/kit.tcl flow/setup.tcl $(PNR_SDC) $(SHIFT_SDC)
 
 .PHONY: floorplan place flow-ci layout-image FORCE
 FORCE:

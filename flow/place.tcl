@@ -6,12 +6,24 @@
 set from_stage 3_global_place
 source [file join [file dirname [info script]] setup.tcl]
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+buffer_bare_ports
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -10,7 +10,7 @@ set from_stage       5_cts
 set analysis_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 8
-set_propagated_clock [all_clocks]
+read_modes
 set block [ord::get_db_block]
 
 proc append_report {file text} {
@@ -70,10 +70,13 @@ report_worst_slack -min -digits 1 >> $report
 set setup_margin 0.0
 set hold_margin  10.0
 
+# Hold cells take some setup slack, so setup is repaired once more after them.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -85,6 +88,7 @@ report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 5 -digits 1 >> $report
 
 # Detailed routing starts only within 3% of the period
 set slack_floor -30.0
@@ -165,3 +169,4 @@ foreach corner $analysis_corners {
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 5 -digits 1 >> $report

@@ -395,9 +395,12 @@ proc scan::enable_tree {} {
                   [expr {([llength $sinks] + $enable_fanout - 1) / $enable_fanout}]]
     set next {}
     foreach group $groups {
+      # The net is named apart from its buffer. With one name for both, the
+      # SPEF name map gave them one index, the reader took the net's nodes
+      # for the buffer's pins, and the net stayed unannotated.
       set name scan_en_tree_${level}_[llength $next]
       set cell [odb::dbInst_create $block $buffer $name]
-      set net [new_net $name]
+      set net [new_net ${name}_net]
       [$cell findITerm $output] connect $net
       set sum_x 0
       set sum_y 0

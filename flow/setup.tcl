@@ -14,9 +14,11 @@ set_thread_count 4
 # files have one typical view, which serves every corner.
 if {[info exists analysis_corners]} {
   define_corners {*}$analysis_corners
+  set corner_libs {}
   foreach corner $analysis_corners {
     set tag [dict get {slow SS typical TT fast FF} $corner]
-    foreach lib [concat [string map [list _SS_ _${tag}_] $cell_libs] $macro_libs] {
+    dict set corner_libs $corner [concat [string map [list _SS_ _${tag}_] $cell_libs] $macro_libs]
+    foreach lib [dict get $corner_libs $corner] {
       read_liberty -corner $corner $lib
     }
   }
@@ -55,6 +57,63 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 if {[info exists from_stage]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# Functional and shift modes, once the tree stands. Hold repair then covers
+# the shift paths too, which the functional constraints leave untimed where a
+# chain runs in dig_clk, reg_clk or tap_tck. The functional scenes keep the
+# corner names, so reports by corner stay functional.
+proc read_modes {} {
+  set_mode func
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  foreach corner $::analysis_corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner]
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Every port that switches needs a buffer of its own. buffer_ports leaves
+# out the ports that case analysis holds (test_mode, scan_en) and the scan
+# outputs that test_mode holds low, and setup repair takes out port buffers
+# that do not pay, so each stage ends by buffering every port that meets
+# more than buffers. Clock ports are left to the tree, and tied outputs
+# need none.
+proc buffer_bare_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$name in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match TIE* [$master getName]]} {
+        set bare 0
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set base [string map {[ _ ] ""} $name]
+    insert_buffer -net [$net getName] -buffer_cell $::buffer_master \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${base}_port -net_name ${base}_port_net
+    lappend buffered $name
+  }
+  puts "ports: [llength $buffered] buffered by hand [lrange $buffered 0 5]"
 }
 
 # Stage output
