@@ -68,6 +68,112 @@ stage  = "layout"
 reason = "flops are swapped and chains stitched in layout"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has writable bits above bit 23 (interface, section 4)"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_reset_core.release_meta", "u_reset_core.release_stage",
+          "u_reset_core_dig.release_meta", "u_reset_core_dig.release_stage"]
+reason = "core reset port into its synchronizers in clk and dig_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["dig_rst_n"]
+to     = ["u_reset_dig.release_meta", "u_reset_dig.release_stage"]
+reason = "digitizer reset port into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["reg_rst_n"]
+to     = ["u_reset_reg.release_meta", "u_reset_reg.release_stage"]
+reason = "register-port reset port into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["tap_trst_n"]
+to     = ["u_reset_tap.release_meta", "u_reset_tap.release_stage"]
+reason = "test reset port into its synchronizer"
+
+# Synthesis folds the core reset synchronizer's scan bypass into the reset
+# gates of the registers, so the port shows at every register that the core
+# reset clears. The bypass select test_mode is 0 in functional mode, which
+# leaves the synchronized level alone in force there.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_n"]
+reason = "the core reset port reaches the core registers only through the scan bypass, which test_mode holds off in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock_switch.functional_enable", "u_input_buffer.drop_gray", "u_input_buffer.read_gray",
+          "u_memory_bist.done", "u_register_file.access_done", "u_register_port.request",
+          "u_test_access_port.bist_start"]
+reason = "Gray pointers and drop count, and single-bit handshake and BIST levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_buffer.write_gray"]
+to     = ["u_input_buffer.u_sync_write_pointer.stage"]
+reason = "Gray write pointer into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_memory_bist.bist_hold"]
+to     = ["u_input_buffer.u_sync_bist_hold.stage"]
+reason = "BIST hold level into the digitizer side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.access_address", "u_register_port.access_write", "u_register_port.access_data"]
+reason = "request fields held in reg_clk while the request is up, taken in clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.access_rdata"]
+reason = "read data held in clk until the request falls, taken in reg_clk only behind the synchronized completion"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_memory_bist.fail"]
+reason = "fail flags change only while the BIST runs and are read through the TAP after done is seen, so each bit is held when it is sampled"
+
+# The input macros' write port is clocked through the clock switch, by
+# dig_clk in operation and by clk during BIST. Its address, data and enable
+# muxes, selected by the BIST hold, pass the signals of the clock that is
+# switched in, so every path that is used is timed within one clock.
+[[crossing]]
+scheme = "other"
+from   = ["u_input_buffer.capture_data", "u_input_buffer.capture_valid", "u_input_buffer.write_bin",
+          "u_input_buffer.write_gray", "u_input_buffer.u_sync_read_pointer.q", "u_input_buffer.u_sync_bist_hold.q",
+          "u_reset_core_dig.level_stage", "u_memory_bist.element", "u_memory_bist.bist_address",
+          "u_memory_bist.state", "u_memory_bist.phase", "u_memory_bist.bist_hold"]
+to     = ["u_input_buffer.g_macro[*].u_sram.g_depth_64.u_macro.*"]
+reason = "input macros' write port behind the clock switch, whose muxes pass only the switched-in clock's signals"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_memory_bist.bist_hold", "u_clock_switch.bist_enable"]
+to     = ["u_clock_switch.functional_meta"]
+reason = "glitch-free clock switch: the select and the other side's enable meet in that side's two-flop synchronizer"
+
+# ============================================================================
 # Power
 # ============================================================================
 
