@@ -42,6 +42,21 @@ synth: $(SYN_NETLIST) $(SYN_DIR)/counts.rpt
 eqcheck: $(EQ_DIR)/pass
 	@echo "equivalent: $(NETLIST)"
 
+# ============================================================================
+# Register-file views
+# ============================================================================
+
+# Copies of the platform's Liberty that count the macros' power as the
+# specification does; timing and pins are unchanged
+VIEW_DIR    = $(BUILD)/views
+MACRO_VIEWS = $(VIEW_DIR)/fakeregfile_64x64.lib $(VIEW_DIR)/fakeregfile_128x64.lib
+
+.PHONY: views
+views: $(MACRO_VIEWS)
+
+$(VIEW_DIR)/%.lib: flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	python3 flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 -include flow/flow.mk
 -include checks/checks.mk
 
@@ -57,3 +72,10 @@ doc/layout.png: flow/image.tcl flow/kit.tcl $(PNR_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/4_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 	  IMAGE_HIDE="$(README_IMAGE_HIDE)" timeout 600 openroad -no_splash -exit flow/image.tcl \
 	  > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; rm -f $@; exit 1; }
+
+# Static IR-drop maps of the last whole sign-off run, before any IR ECO
+SIGNOFF_IR ?= $(BUILD)/signoff/dfe_engine/ir
+
+doc/ir_VDD_before_eco.png doc/ir_VSS_before_eco.png &: flow/ir_map.py $(SIGNOFF_IR)/VDD.voltage.csv $(SIGNOFF_IR)/VSS.voltage.csv
+	python3 flow/ir_map.py $(SIGNOFF_IR)/VDD.voltage.csv doc/ir_VDD_before_eco.png --rail VDD --bin 0.5
+	python3 flow/ir_map.py $(SIGNOFF_IR)/VSS.voltage.csv doc/ir_VSS_before_eco.png --rail VSS --bin 0.5

@@ -54,14 +54,14 @@ check-model:
 # Sign-off runs of the continuous integration
 # ============================================================================
 
-CI_ONLY ?= lock,design,bench,mutants
+CI_ONLY ?= lock,design,bench,coverage,mutants
 
-signoff-function:
+signoff-function: views
 	timeout 3600 $(SIGNOFF) run signoff/dfe_engine.toml --only $(CI_ONLY) --out $(BUILD)/signoff/ci_function \
 	  > $(BUILD)/signoff_ci_function.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff_ci_function.log; \
 	  test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci_function.log | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
 
-signoff-early: $(PNR_DIR)/3_global_place.odb
+signoff-early: views $(PNR_DIR)/3_global_place.odb
 	timeout 3600 $(SIGNOFF) run signoff/dfe_engine.toml --early $(PNR_DIR)/3_global_place.def --out $(BUILD)/signoff/ci_early \
 	  > $(BUILD)/signoff_ci_early.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff_ci_early.log; \
 	  test $$status -eq 0 && tail -1 $(BUILD)/signoff_ci_early.log | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
@@ -150,7 +150,7 @@ SIGNOFF_STEPS ?= check-floorplan check-scan-final check-reset-x check-skew check
 check-scan-final: $(PNR_DIR)/6_final.def
 	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(PNR_DIR)/6_final.def SCAN_DIR=$(CHECK_DIR)/scan_final
 
-signoff:
+signoff: views
 	@$(MAKE) --no-print-directory gds || exit 1
 	@mkdir -p $(dir $(SIGNOFF_OUT)); \
 	timeout 10800 $(SIGNOFF) run signoff/dfe_engine.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \

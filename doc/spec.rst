@@ -387,6 +387,12 @@ end, where the output macros and the link strip sit. An outline of 186.3 x
 133.1 um (48.9% utilization) would bring eleven VDD sites, and the outline
 is frozen only after the first IR analysis decides between the two.
 
+Each register file counts 2.5 mW when it is accessed every cycle. The
+platform's Liberty views carry placeholder pin energies of their own, about
+5.4 mW a macro at 1 GHz, so sign-off reads copies of those views without
+them (``make views``), and the 2.5 mW comes from the sign-off configuration
+alone.
+
 The specification's limit is 3% per rail at 1.25 times the power-virus
 power. Static drop scales with current, so the sign-off limit is 2.4% (16.8
 mV of 0.70 V at the typical corner) at the workload's own power. The block

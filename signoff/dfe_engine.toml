@@ -49,13 +49,18 @@ input_ns = [0.0, 0.4]
 # Macros
 # ============================================================================
 
+# The views are the platform's Liberty without its placeholder pin energies
+# (make views), so that each register file counts the specification's
+# 2.5 mW from [power] alone.
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib   = "build/views/fakeregfile_64x64.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lib   = "build/views/fakeregfile_128x64.lib"
 
 # ============================================================================
 # Scan
