@@ -78,13 +78,13 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - serious
      - Both rails are budgeted, and the floorplan check lists each rail's bump sites. The die is wider than 158 um, and the IR ECO adds straps at both ends.
      - floorplan check; sign-off ir with maps before and after the ECO
-     - open, no routed grid
+     - passes, 1.84% (VDD) and 1.61% (VSS) with no ECO
    * - 10
      - The switched write clocks of the input macros arrive about 110 ps late in BIST.
      - moderate
      - The clock switch is fed from an early point of the core tree, and the skew script counts the three write pins.
      - skew script; mbist on the final netlist
-     - open, no clock tree
+     - passes, skew 29 ps at SS with the write pins
    * - 11
      - An 8-bit equalized sample at the CTLE step clips a 180-step main cursor.
      - moderate
@@ -102,7 +102,7 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - serious
      - Every reset synchronizer adds two plain flops, so that all state, the write block included, sees a reset level that changes only on its own clock (specification, section 6).
      - reset_dig; sign-off crossings
-     - bench passes, crossings open
+     - passes
    * - 14
      - a, b0 and b1 written one at a time can meet a block boundary between writes, and a block then runs with an unintended gain.
      - serious
@@ -114,7 +114,6 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
 ========
 
 A status of "passes" means that the named testbench runs passed in the
-sign-off command's bench check and in Poppy at commit 7f7f8c6, or that the
-named own check passed on the placed layout of run 2. Findings 9 and 10 wait
-for the clock tree, the routed grid and a whole sign-off run, and the
-crossings check of finding 13 runs only on the final netlist.
+sign-off command's bench and gate-level checks, or that the named own check
+or sign-off check passed, on the routed layout of run 3, with the IR drop of
+run 4.

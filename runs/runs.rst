@@ -9,12 +9,17 @@ otherwise. Overflow is the global router's estimate in tracks.
 
 .. table:: Runs
 
-   ===  ==========================  =============  ========  ===  =========  ========  =========  ==========
-   Run  Record                      Stage reached  WNS (ps)  TNS  Hold (ps)  Overflow  DRC count  Area (um2)
-   ===  ==========================  =============  ========  ===  =========  ========  =========  ==========
-   1    first synthesis, tap count  synthesis      -107      n/a  n/a        n/a       n/a        10,531
-   2    first placement             placement      +29.9     0    not run    2         not run    11,702
-   ===  ==========================  =============  ========  ===  =========  ========  =========  ==========
+   ===  ==========================  ==============  ========  ===  =========  ========  =========  ==========
+   Run  Record                      Stage reached   WNS (ps)  TNS  Hold (ps)  Overflow  DRC count  Area (um2)
+   ===  ==========================  ==============  ========  ===  =========  ========  =========  ==========
+   1    first synthesis, tap count  synthesis       -107      n/a  n/a        n/a       n/a        10,531
+   2    first placement             placement       +29.9     0    not run    2         not run    11,702
+   3    first routed layout         whole sign-off  +22.1     0    +7.0       1         0          12,381
+   4    register-file power views   power and IR    +22.1     0    +7.0       1         0          12,381
+   ===  ==========================  ==============  ========  ===  =========  ========  =========  ==========
 
 The WNS of run 1 is the synthesis tool's layout estimate, not a timed
-layout. Area counts standard cells and macros.
+layout, and run 3's figures are the sign-off command's (setup at SS, hold at
+FF, extracted parasitics), and run 4 is run 3's layout with the power and
+IR checks run again. Area counts standard cells and macros. The sign-off
+command's own record is ``runs/signoff.csv``.
