@@ -16,6 +16,7 @@ otherwise. Overflow is the global router's estimate in tracks.
    2    first placement             placement       +29.9     0    not run    2         not run    11,702
    3    first routed layout         whole sign-off  +22.1     0    +7.0       1         0          12,381
    4    register-file power views   power and IR    +22.1     0    +7.0       1         0          12,381
+   5    whole sign-off, pass        whole sign-off  +22.1     0    +7.0       1         0          12,381
    ===  ==========================  ==============  ========  ===  =========  ========  =========  ==========
 
 The WNS of run 1 is the synthesis tool's layout estimate, not a timed

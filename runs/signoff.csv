@@ -9,7 +9,7 @@ dfe_engine,exceptions,42
 dfe_engine,hold_slack_ns,0.007028
 dfe_engine,max_delays_ns,12.0667
 dfe_engine,period_ns,1
-dfe_engine,power_mw,96.074
+dfe_engine,power_mw,53.5449
 dfe_engine,setup_slack_ns,0.022149
 dfe_engine,synth_cells,58958
 dfe_engine,timed_endpoints,46965
