@@ -36,8 +36,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeregfile_64x64 */
 # write pin carries one generated clock for each source, and the two are
 # exclusive by the switch. They need no clock group, because nothing else is
 # clocked behind the switch and no path joins them. The tree builder stops on
-# two clocks at one pin, so they wait for the tree.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+# two clocks at one pin, so they wait for the tree. Placement sets
+# ::write_clocks_before_tree, so that the write pins are timed before the
+# tree as they are after it, and not against clk at a far common edge.
+set write_clocks [expr {([info exists ::clock_tree_built] && $::clock_tree_built)
+                        || ([info exists ::write_clocks_before_tree] && $::write_clocks_before_tree)}]
+if {$write_clocks} {
     set input_macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] -filter "name == wclk"]
 
     # Digitizer source of the switch, on the input macros' write pins
@@ -250,7 +254,7 @@ set_max_delay $crossing_bound -ignore_clock_latency \
 set_false_path -hold \
     -from [get_ports {scan_in[*]}] -to [get_clocks {dig_clk reg_clk tap_tck}]
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+if {$write_clocks} {
     # Capture data, write address and write enable of the digitizer side meet
     # the BIST write clock only at the input macros' write muxes, which pass
     # them only while dig_clk is switched in.

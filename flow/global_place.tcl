@@ -3,6 +3,8 @@
 # Global placement with the scan chains stitched
 # ----------------------------------------------------------------------------
 
+# The input macros' write clocks stand before the tree too
+set ::write_clocks_before_tree 1
 set from_stage 2_power_grid
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl

@@ -3,6 +3,8 @@
 # Buffering, detailed placement and timing repair
 # ----------------------------------------------------------------------------
 
+# The input macros' write clocks stand before the tree too
+set ::write_clocks_before_tree 1
 set from_stage 3_global_place
 source [file join [file dirname [info script]] setup.tcl]
 
