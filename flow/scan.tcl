@@ -426,3 +426,237 @@ proc scan::enable_tree {} {
   puts "scan: scan_en tree of [llength $buffers] buffers in $level levels"
   return $buffers
 }
+
+# ----------------------------------------------------------------------------
+# Stitch again behind the clock tree
+# ----------------------------------------------------------------------------
+
+# Serpentine order of items by their points, as for cells above
+proc scan::serpentine_points {items points} {
+  if {[llength $items] < 2} {
+    return $items
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $items])))}]
+  set keyed {}
+  foreach item $items x $xs y $ys {
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $item]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Scan pins and gate inputs that a net reaches through buffers and
+# inverters, which placement's repair may have put on a link. The cells
+# passed are kept in link_buffers.
+proc scan::link_loads {net} {
+  variable link_buffers
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        dict set link_buffers [$inst getName] 1
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Chains as stitched: {input_net gate flops} for each pair of scan ports
+proc scan::read_chains {} {
+  set chains {}
+  foreach port [ports scan_in] {
+    set flops {}
+    set gate ""
+    set input_net ""
+    set net [$port getNet]
+    while {$gate eq ""} {
+      set loads [link_loads $net]
+      if {[llength $loads] != 1} {
+        error "scan: chain from [$port getName] reaches [llength $loads] scan pins after [llength $flops] flops"
+      }
+      set iterm [lindex $loads 0]
+      set inst [$iterm getInst]
+      if {[string match scan_out_gate_* [$inst getName]]} {
+        set gate $inst
+        break
+      }
+      if {$input_net eq ""} {
+        set input_net [$iterm getNet]
+      }
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        error "scan: [$inst getName] in a chain has no output net"
+      }
+    }
+    lappend chains [list $input_net $gate $flops]
+  }
+  return $chains
+}
+
+# Flops in serpentine order of their leaf clock nets, and each leaf's own
+# flops in serpentine order, so that chain neighbours share a leaf
+proc scan::leaf_order {insts} {
+  set groups {}
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$net getName] $inst
+  }
+  set names [dict keys $groups]
+  set centres {}
+  foreach name $names {
+    set sum_x 0
+    set sum_y 0
+    set members [dict get $groups $name]
+    foreach inst $members {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set order {}
+  foreach name [serpentine_points $names $centres] {
+    lappend order {*}[serpentine [dict get $groups $name]]
+  }
+  return [list $order [dict size $groups]]
+}
+
+# Buffers and inverters of the old links left without loads once their
+# scan pins have gone
+proc scan::remove_dead_buffers {} {
+  variable link_buffers
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [dict keys $link_buffers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
+# Each domain's chains keep their ports and lengths; their flops are
+# ordered again by leaf clock net
+proc scan::restitch_by_leaf {} {
+  variable link_buffers {}
+  set first_stages [first_stages]
+  set chains [read_chains]
+
+  set domain_of {}
+  dict for {clock edges} [domains] {
+    foreach edge {rise fall} {
+      foreach inst [dict get $edges $edge] {
+        dict set domain_of $inst [list $clock $edge]
+      }
+    }
+  }
+
+  # Chains by domain
+  set by_domain {}
+  set index 0
+  foreach chain $chains {
+    lassign $chain input_net gate flops
+    set clock [lindex [dict get $domain_of [lindex $flops 0]] 0]
+    foreach inst $flops {
+      if {[lindex [dict get $domain_of $inst] 0] ne $clock} {
+        error "scan: chain $index mixes $clock with [dict get $domain_of $inst]"
+      }
+    }
+    dict lappend by_domain $clock $index
+    incr index
+  }
+
+  # Every scan pin of the chains goes
+  foreach chain $chains {
+    foreach inst [lindex $chain 2] {
+      [$inst findITerm SI] disconnect
+    }
+    [[lindex $chain 1] findITerm B] disconnect
+  }
+
+  set same_leaf 0
+  set links 0
+  dict for {clock indices} $by_domain {
+    set rise {}
+    set fall {}
+    foreach index $indices {
+      foreach inst [lindex $chains $index 2] {
+        lappend [lindex [dict get $domain_of $inst] 1] $inst
+      }
+    }
+    set count [llength $indices]
+    lassign [leaf_order $fall] fall_order fall_leaves
+    lassign [leaf_order $rise] rise_order rise_leaves
+    set fall_parts [partition $fall_order $count]
+    set rise_parts [partition $rise_order $count]
+
+    foreach index $indices fall_part $fall_parts rise_part $rise_parts {
+      lassign [lindex $chains $index] input_net gate
+      set chain [concat $fall_part $rise_part]
+
+      # A chain never ends on a synchronizer's first stage
+      set last [expr {[llength $chain] - 1}]
+      for {set position $last} {$position >= 0} {incr position -1} {
+        if {![dict exists $first_stages [lindex $chain $position]]} break
+      }
+      if {$position < 0} {
+        error "scan: chain $index of $clock holds only first synchronizer stages"
+      }
+      set chain [concat [lreplace $chain $position $position] [list [lindex $chain $position]]]
+
+      set previous $input_net
+      set previous_leaf ""
+      set position 0
+      foreach inst $chain {
+        incr position
+        [$inst findITerm SI] connect $previous
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {$position > 1} {
+          incr links
+          if {$leaf eq $previous_leaf} {
+            incr same_leaf
+          }
+        }
+        set previous_leaf $leaf
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+      }
+      [$gate findITerm B] connect $previous
+      lassign [centre [lindex $chain end]] x y
+      $gate setLocation $x $y
+      puts [format "scan: chain %2d  %-8s %4d flops, restitched" $index $clock [llength $chain]]
+    }
+  }
+  set removed [remove_dead_buffers]
+  global_connect
+  puts "scan: $same_leaf of $links links within one leaf clock net, $removed buffers removed"
+}
