@@ -153,6 +153,10 @@ eqcheck-placed: $(PLACED_NETLIST)
 # scripts keep to OpenROAD's commands.
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
+# Repair on extracted wires after detailed routing, which the route stage
+# sources
+ROUTED_REPAIR = tools/routed_repair.tcl
+
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 POPPY_SIM   = $(POPPY) sim -v $(CELL_MODELS)
 
