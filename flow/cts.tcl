@@ -6,6 +6,7 @@
 set from_stage       4_place
 set analysis_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
 set_thread_count 8
 
 set block [ord::get_db_block]
@@ -66,6 +67,15 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+# Chains were stitched in placement order before the tree, so neighbours can
+# hang on different leaf buffers, and each such link needs hold cells for
+# the skew between them. Each domain's flops are ordered again by leaf.
+scan::restitch_by_leaf
 
 # ----------------------------------------------------------------------------
 # Core tree
@@ -192,15 +202,13 @@ read_modes
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup and hold at both corners of both modes. Hold cells take some setup
-# slack, so setup is repaired once more after them.
+# Setup at both corners of both modes. Hold waits for global routes: in
+# run 9 a repair to 15 ps past zero here still read -7 ps there, since the
+# placement's estimate of short wires misses by that much.
 set setup_margin 5.0
-set hold_margin  15.0
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 buffer_bare_ports
 detailed_placement

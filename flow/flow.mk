@@ -15,7 +15,10 @@ STAGE_LIMIT ?= 1800
 PNR_DIE     ?= 180.414 129.060
 
 # PNR_RUN comes from the tool make include: it runs one script and exits.
-PNR_ENV = DESIGN=$(TOP) PNR_RESULTS=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIE="$(PNR_DIE)"
+# ROUTED_REPAIR names the tool's repair on extracted wires, which the route
+# stage sources.
+PNR_ENV = DESIGN=$(TOP) PNR_RESULTS=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIE="$(PNR_DIE)" \
+          ROUTED_REPAIR=$(ROUTED_REPAIR)
 FLOW_COMMON = flow/kit.tcl flow/setup.tcl $(PNR_SDC) $(SHIFT_SDC)
 
 .PHONY: floorplan place flow-ci layout-image FORCE
@@ -121,14 +124,14 @@ route: $(PNR_DIR)/6_route.odb
 final: $(FINAL_DEF)
 gds: $(ROUTED_GDS) $(FINAL_GDS)
 
-$(eval $(call stamp_rule,5_cts,flow/cts.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb))
+$(eval $(call stamp_rule,5_cts,flow/cts.tcl flow/scan.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb))
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.inputs
 	$(call run_stage,flow/cts.tcl,5_cts,$@)
 	@grep -E "^cts:" $(PNR_DIR)/5_cts.log
 	@grep -E "^(worst slack|tns)" $(PNR_DIR)/5_cts.rpt
 
 # Detailed routing takes most of the run, so this stage has a longer limit.
-$(eval $(call stamp_rule,6_route,flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/5_cts.odb))
+$(eval $(call stamp_rule,6_route,flow/route.tcl $(ROUTED_REPAIR) $(FLOW_COMMON) $(PNR_DIR)/5_cts.odb))
 $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef &: private STAGE_LIMIT = $(ROUTE_LIMIT)
 $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef &: $(PNR_DIR)/6_route.inputs
 	$(call run_stage,flow/route.tcl,6_route,$(PNR_DIR)/6_route.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.spef)

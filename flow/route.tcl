@@ -67,12 +67,13 @@ report_worst_slack -min -digits 1 >> $report
 # Repair on global routes
 # ----------------------------------------------------------------------------
 
-# Hold is repaired 25 ps past zero. Detailed routing and sign-off's own
-# extraction take 5 to 8 ps of it, and the chip's flat timing of the four
-# copies reads hold inside the block 4 to 6 ps worse, so the block keeps at
-# least 10 ps at FF in both modes.
+# Hold is repaired here first, to the block's 10 ps at FF plus what the
+# later stages took from the worst end in run 9: 5.2 ps in detailed routing
+# and extraction and 1.4 ps in sign-off's own extraction, 16.6 ps in all,
+# rounded up. The block's 10 ps holds the chip's flat timing of the four
+# copies, which reads hold inside the block 4 to 6 ps worse.
 set setup_margin 0.0
-set hold_margin  25.0
+set hold_margin  18.0
 
 # Hold cells take some setup slack, so setup is repaired once more after them.
 global_route -start_incremental
@@ -117,6 +118,25 @@ check_placement -verbose
 
 set drc_report $results_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Detailed routing took 5 to 17 ps of hold from the global routes' margin in
+# the trial of this flow, the most on long chains of hold cells, which the
+# global routes overestimate. A round of repair on the router's own
+# extraction brings every end back to the block's 10 ps plus the 1.4 ps that
+# sign-off's extraction took in run 9, and setup to the margin below. OpenROAD
+# has no command for it, so the tool's own repair runs from the tool folder.
+if {![info exists ::env(ROUTED_REPAIR)] || ![file readable $::env(ROUTED_REPAIR)]} {
+  error "route: ROUTED_REPAIR names no readable repair script"
+}
+set ::routed_setup_margin 10.0
+set ::routed_hold_margin  11.5
+set ::routed_rules        $platform_dir/rcx_patterns.rules
+set ::routed_drc_report   $drc_report
+source $::env(ROUTED_REPAIR)
 
 # Violations that the router leaves at a macro pin beside the macro's own
 # supply rects do not move on their own. The wires of the nets named in the
