@@ -171,6 +171,30 @@ to     = ["u_clock_switch.functional_meta"]
 reason = "glitch-free clock switch: the select and the other side's enable meet in that side's two-flop synchronizer"
 
 # ============================================================================
+# Area, power and hold margin
+# ============================================================================
+
+# Release 1.1 recovers area and power from the hold repair: at most 3% less
+# cell area and 1 mW less workload power at TT than release 1.0 (10,793 um2
+# and 55.9 mW, run 9). The block keeps 10 ps of hold at FF in both modes for
+# the chip's flat timing of the four copies (specification, section 11).
+[[goal]]
+figure = "cell_area_um2"
+max    = 10470
+
+[[goal]]
+figure = "power_mw"
+max    = 54.9
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
+
+# ============================================================================
 # Power
 # ============================================================================
 
