@@ -61,6 +61,7 @@ $(VIEW_DIR)/%.lib: flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.l
 -include checks/exceptions.mk
 -include flow/handoff.mk
 -include checks/checks.mk
+-include checks/hold.mk
 
 # ============================================================================
 # Documents

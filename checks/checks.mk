@@ -172,10 +172,11 @@ check-ir-rails-fault:
 SIGNOFF_CONFIGS ?= dfe_engine dfe_engine_ir_eco
 SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS   ?= check-floorplan check-reset-x check-scan-routed check-scan-final check-skew-routed check-skew \
-                   check-skew-fault check-slvt-routed check-slvt check-ir-rails check-ir-rails-fault handoff check-handoff \
-                   check-handoff-fault check-mbist-final check-mbist-final-fault check-mbist-final-fault-x stimulus
+                   check-skew-fault check-slvt-routed check-slvt check-ir-rails check-ir-rails-fault check-hold-cells-routed \
+                   check-hold-cells-fault handoff check-handoff check-handoff-fault check-mbist-final check-mbist-final-fault \
+                   check-mbist-final-fault-x stimulus
 
-.PHONY: signoff check-scan-final check-scan-routed check-skew-routed check-slvt-routed
+.PHONY: signoff check-scan-final check-scan-routed check-skew-routed check-slvt-routed check-hold-cells-routed
 
 check-scan-final: $(FINAL_DEF)
 	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF) SCAN_DIR=$(CHECK_DIR)/scan_final
@@ -188,6 +189,9 @@ check-skew-routed: $(ROUTED_DEF)
 
 check-slvt-routed: $(ROUTED_DEF)
 	@$(MAKE) --no-print-directory check-slvt CHECKED_DEF=$(ROUTED_DEF) LAYOUT_CHECKS=$(CHECK_DIR)/routed
+
+check-hold-cells-routed: $(ROUTED_DEF)
+	@$(MAKE) --no-print-directory check-hold-cells CHECKED_DEF=$(ROUTED_DEF)
 
 signoff: views
 	@$(MAKE) --no-print-directory gds || exit 1

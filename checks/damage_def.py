@@ -1,10 +1,41 @@
 # ----------------------------------------------------------------------------
 # damage_def.py
-# Plants two floorplan faults in a copy of a DEF
+# Plants floorplan or hold-cell faults in a copy of a DEF
 # ----------------------------------------------------------------------------
 
 import re
 import sys
+
+
+def copy_with_components(source, target, change):
+    """Writes a copy whose COMPONENTS section and count change() rewrites."""
+    text = open(source).read()
+    header = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    end = text.find("END COMPONENTS", header.end()) if header else -1
+    if end < 0:
+        sys.exit(f"damage_def: {source} has no COMPONENTS section")
+    count, body = change(int(header.group(1)), text[header.end():end])
+    open(target, "w").write(f"{text[:header.start()]}COMPONENTS {count} ;\n{body}{text[end:]}")
+
+
+# Hold cells added to COMPONENTS, copies of the first one under new names
+def add_hold_cells(count, body):
+    first = re.search(r"^(\s*- )hold\d+( .*\n)", body, re.M)
+    if not first:
+        sys.exit("damage_def: no hold cell to copy")
+    start = max(int(number) for number in re.findall(r"^\s*- hold(\d+) ", body, re.M)) + 1
+    return body + "".join(f"{first.group(1)}hold{start + index}{first.group(2)}" for index in range(count))
+
+
+if len(sys.argv) == 5 and sys.argv[1] == "--add-hold-cells":
+    extra = int(sys.argv[2])
+    copy_with_components(sys.argv[3], sys.argv[4], lambda count, body: (count + extra, add_hold_cells(extra, body)))
+    sys.exit(0)
+
+# The COMPONENTS count one above the cells that the section holds
+if len(sys.argv) == 4 and sys.argv[1] == "--miscount-components":
+    copy_with_components(sys.argv[2], sys.argv[3], lambda count, body: (count + 1, body))
+    sys.exit(0)
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
