@@ -247,6 +247,15 @@ set_max_delay $crossing_bound -ignore_clock_latency \
 set_false_path -hold \
     -from [get_cells {u_memory_bist/done* u_memory_bist/fail*}] -to [get_cells {u_test_access_port/u_sync_status.stage*}]
 
+# Functional mode holds scan_en low, so no SI pin is selected, yet the scan
+# flop's SI hold arc has no condition on SE. Without this the 300 ps hold
+# uncertainty of reg_clk and tap_tck would be padded with hold cells on
+# every link of their chains. The equivalence proof of the placed netlist,
+# with scan_en held at 0, against the RTL, which has no chains, shows that
+# no SI pin reaches a flop's state. Setup keeps its check.
+set_false_path -hold \
+    -to [get_pins -of_objects [all_registers -edge_triggered -clock {reg_clk tap_tck}] -filter "name == SI"]
+
 # Scan inputs are timed on clk, and a chain of another domain takes its
 # first SI pin, which functional mode never selects.
 set_max_delay $crossing_bound -ignore_clock_latency \
