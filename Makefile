@@ -62,6 +62,7 @@ $(VIEW_DIR)/%.lib: flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.l
 -include flow/handoff.mk
 -include checks/checks.mk
 -include checks/hold.mk
+-include flow/leakage.mk
 
 # ============================================================================
 # Documents
@@ -75,6 +76,19 @@ doc/layout.png: flow/image.tcl flow/kit.tcl $(PNR_DIR)/4_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/4_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
 	  IMAGE_HIDE="$(README_IMAGE_HIDE)" timeout 600 openroad -no_splash -exit flow/image.tcl \
 	  > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; rm -f $@; exit 1; }
+
+# Placement pictures by unit and of the hold cells, drawn from the final
+# layout unless UNIT_IMAGE_DEF names another DEF
+UNIT_IMAGE_DEF ?= $(FINAL_DEF)
+UNIT_IMAGES     = doc/placement_units.png doc/placement_hold_cells.png
+PICTURE_TOOL   ?= klayout
+
+$(UNIT_IMAGES) &: flow/unit_image.py $(UNIT_IMAGE_DEF)
+	@mkdir -p $(BUILD)/pictures
+	timeout 300 $(PICTURE_TOOL) -zz -r flow/unit_image.py -rd def_file=$(UNIT_IMAGE_DEF) -rd lef_files="$(GDS_LEFS)" \
+	  -rd units_png=doc/placement_units.png -rd hold_png=doc/placement_hold_cells.png \
+	  > $(BUILD)/pictures/unit_image.log 2>&1 || { tail -20 $(BUILD)/pictures/unit_image.log; rm -f $(UNIT_IMAGES); exit 1; }
+	@grep "^unit_image:" $(BUILD)/pictures/unit_image.log
 
 # Static IR-drop maps, before the drop ECO from the block's whole sign-off
 # run on the routed layout, after it from the ECO's own run

@@ -364,6 +364,29 @@ Pins lie on their interface's edge in bus order: the digitizer on the west
 edge and the memory link on the east edge, both on M4 and M6, and the
 register port, TAP, scan, clocks and resets on the north edge on M5 and M7.
 
+The two pictures below show where the cells of each unit of section 2 are
+placed. They are drawn by ``make doc/placement_units.png`` from the final
+layout, or from the DEF that ``UNIT_IMAGE_DEF`` names, and each names its
+DEF in its title. Cells of the equalizer outside its four modules, which
+delay the markers and the CTLE samples to the pack stage and hold the pack
+register, form a group of their own.
+
+.. image:: placement_units.png
+   :width: 900
+   :alt: placed standard cells coloured by unit, with the macros, the keep-out and the edges of the digitizer and the memory link
+
+Every placed standard cell is drawn in its unit's colour, and repair and
+hold cells placed inside a unit's hierarchy take that unit's colour too,
+while clock trees, resets, the clock switch, top-level repair and hold
+cells, fill and taps are grey.
+
+.. image:: placement_hold_cells.png
+   :width: 900
+   :alt: hold cells in red over the other standard cells in faint grey, with the macros and the keep-out
+
+Only the hold cells are drawn in colour, over the other standard cells in
+faint grey, to show where hold repair has placed them.
+
 8 Power grid and IR drop
 ========================
 
