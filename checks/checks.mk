@@ -173,8 +173,8 @@ SIGNOFF_CONFIGS ?= dfe_engine dfe_engine_ir_eco
 SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS   ?= check-floorplan check-reset-x check-scan-routed check-scan-final check-skew-routed check-skew \
                    check-skew-fault check-slvt-routed check-slvt check-ir-rails check-ir-rails-fault check-hold-cells-routed \
-                   check-hold-cells-fault handoff check-handoff check-handoff-fault check-mbist-final check-mbist-final-fault \
-                   check-mbist-final-fault-x stimulus
+                   check-hold-cells-fault hold-breakdown leakage leakage-routed handoff check-handoff check-handoff-fault \
+                   check-mbist-final check-mbist-final-fault check-mbist-final-fault-x stimulus
 
 .PHONY: signoff check-scan-final check-scan-routed check-skew-routed check-slvt-routed check-hold-cells-routed
 
