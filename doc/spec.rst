@@ -520,7 +520,11 @@ location after a first global placement. Each clock domain gets
 ceil(flops / 270) chains, balanced in length, and no chain ends on a
 synchronizer's first stage. Only the reset synchronizers' flops stay out of
 the chains. Scan outputs are gated by ``test_mode``, and ``scan_en`` has its
-own buffer tree.
+own buffer tree. Once the clock trees stand, each domain's flops are
+stitched again in the same number of chains of the same lengths, ordered by
+leaf clock net and by place within each leaf, so that 97% of the links join
+two flops on one leaf net and need no hold cell for the skew between
+leaves.
 
 .. table:: Scan chains at the first placement
 
@@ -565,10 +569,37 @@ LVT and SLVT is left to repair.
 
 The chip places four copies and times them flat, which reads hold inside a
 block 4 to 6 ps worse than the block alone. The block therefore keeps at
-least 10 ps of hold slack at FF in both modes. Hold is repaired to 25 ps
-past zero on global routes, because detailed routing and the sign-off
-extraction take 5 to 8 ps of it. The routed layout keeps 18.4 ps in both
-modes at FF (run 9).
+least 10 ps of hold slack at FF in both modes. Each stage's hold margin is
+what the later stages were measured to take from it.
+
+.. table:: Hold margin by stage
+
+   ===========================  ========  =============================================
+   Stage                        Margin    Derivation
+   ===========================  ========  =============================================
+   clock tree                   none      placement estimates still read -7 ps on
+                                          global routes after a 15 ps repair (run 9)
+   global routes                18 ps     10 ps for the chip, 5.2 ps lost in detailed
+                                          routing and 1.4 ps in sign-off's extraction
+                                          (run 9), rounded up
+   extracted wires, routed      11.5 ps   10 ps for the chip and 1.4 ps for sign-off's
+                                          extraction
+   ===========================  ========  =============================================
+
+Detailed routing takes more than 5.2 ps from long chains of hold cells,
+whose wires global routing overestimates: 17 ps from a chain of five
+HB4xp67 (run 13). The round of repair on the router's own extraction, which
+routes what it changes, brings those ends back. Hold repair uses the hold
+buffers HB1xp67 to HB4xp67, so that a register-file input, which needs
+about 55 ps, takes one cell rather than two to five plain buffers.
+
+Functional mode holds ``scan_en`` low, but the scan flop's SI hold arc has
+no condition on SE, so the 300 ps functional hold uncertainty of
+``reg_clk`` and ``tap_tck`` would fall on every link of their chains. Their
+135 SI pins have no hold check in functional mode, and shift mode times the
+links with its own 8 ps. The equivalence proof of the placed netlist with
+``scan_en`` held at 0 against the RTL, which has no chains, shows that no SI
+pin reaches a flop's state in functional mode.
 
 Paths between clock domains are not timed against clock edges, because the
 clocks have no phase relation. Each crossing names its source registers and
