@@ -68,15 +68,6 @@ $(VIEW_DIR)/%.lib: flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.l
 # Documents
 # ============================================================================
 
-# The README's picture: the placed layout with the straps and upper routing
-# layers hidden, so that outline, macros and keep-out show
-README_IMAGE_HIDE = Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/V4 Layers/V5 Layers/V6
-
-doc/layout.png: flow/image.tcl flow/kit.tcl $(PNR_DIR)/4_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/4_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 \
-	  IMAGE_HIDE="$(README_IMAGE_HIDE)" timeout 600 openroad -no_splash -exit flow/image.tcl \
-	  > $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; rm -f $@; exit 1; }
-
 # Placement pictures by unit and of the hold cells, drawn from the final
 # layout unless UNIT_IMAGE_DEF names another DEF
 UNIT_IMAGE_DEF ?= $(FINAL_DEF)
