@@ -3,8 +3,6 @@
 # Constraint, macro, supply and chain checks after placement
 # ----------------------------------------------------------------------------
 
-# The input macros' write clocks stand before the tree too
-set ::write_clocks_before_tree 1
 set from_stage 3_global_place
 source [file join [file dirname [info script]] setup.tcl]
 
