@@ -313,12 +313,14 @@ proc clock_root {inst} {
 }
 
 # Next stops of a chain: the scan inputs and scan output ports that a net
-# reaches through buffers, inverters and the output gates
+# reaches through buffers, inverters and the output gates. Placement's
+# repair can put a link deep in the buffer tree of a wide net: 16 levels
+# were seen, so the search goes to 32.
 proc chain_successors {net} {
   set found {}
   set frontier [list $net]
   set seen {}
-  for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
     set next_frontier {}
     foreach current $frontier {
       if {$current eq "NULL" || [lsearch -exact $seen $current] >= 0} {
