@@ -76,12 +76,15 @@ projection) work on 16-bit values and 10-bit powers. The corrected estimate
 is therefore the N = 3 figure, and the design is neither padded nor cut to
 meet the old one.
 
-Layout adds cells to the frozen netlist's 57,188 (run 9). The routed layout
-places 76,305 standard cells, counted without the fill, tap and end cap
-cells and the eight macros: the netlist's cells, 14,498 hold cells, 454
-clock buffers and 4,165 buffers and cells of timing and design repair. Most
-hold cells sit on scan paths from one flop to the next flop's SI pin, which
-the block keeps at least 10 ps past hold at FF (section 11).
+Layout adds cells to the frozen netlist's 57,188 and takes some out. The
+routed layout of run 14 places 64,500 standard cells, counted without the
+fill, tap and end cap cells and the eight macros, by ``make
+check-hold-cells``: 56,173 cells that keep their netlist names, 3,093 hold
+cells, 449 clock tree cells and 4,785 other cells that layout adds (3,043
+of setup repair, 20 of slew repair, 520 tie copies, 670 port buffers,
+488 of the scan enable tree and 44 scan output gates). Release 1.0
+placed 76,305, with 14,498 hold cells (runs 9 and 12). Section 11 gives
+the hold repair.
 
 3 Datapath
 ==========
