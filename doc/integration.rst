@@ -17,15 +17,14 @@ supply grid up to M9 inside, and it is fed only through the supply bumps of
 the chip that land on its M9 straps. Function, ports and registers are given
 in `dfe_engine specification` and `dfe_engine interface and register map`.
 
-Each figure names the run it comes from. Run 9 is the whole sign-off of the
-routed layout with the block's configuration, and it passed. Run 10 is the
-whole sign-off of the final layout, after the drop ECO, with the ECO's own
-configuration. It passed every check except the frozen check, whose list of
-moved cells named 12 clock buffers that the ECO had not moved. The list has
-been corrected, a run of the frozen check alone passed with it, and the
-release run repeats the whole sign-off. The views of section 6 come from the
-final layout. Figures that rest on the register files' typical-only views
-(power, IR drop and the macro paths) are estimates.
+Each figure names the run it comes from. Run 14 is the whole sign-off of
+release 1.1: of the routed layout with the block's configuration, and of
+the final layout, after the drop ECO, with the ECO's own configuration.
+Both passed, and the release run from a clean checkout (run 16) rebuilt
+the same layouts and passed again. Runs 9 and 10 are release 1.0's. The
+views of section 6 come from the final layout. Figures that rest on the
+register files' typical-only views (power, IR drop and the macro paths) are
+estimates.
 
 The main properties of one copy are listed below.
 
@@ -145,7 +144,7 @@ leaves room for both halos.
 3.1 Bump sites
 --------------
 
-The sites fed in runs 9 and 10 are listed below. The flow places nine feed
+The sites fed in every run since run 5 are listed below. The flow places nine feed
 points on each site, three on each of the rail's three M9 straps under the
 pad, and the sign-off configuration holds them as the rail's sources. The
 project's floorplan check counts the same 45 and 54 feed points.
@@ -172,49 +171,66 @@ Power is that of the testbench's power-virus run (specification, section 12)
 at the typical corner, with each register file counted at the
 specification's 2.5 mW. All power and drop figures are therefore estimates.
 The power of one copy in the final layout is listed below. The routed
-layout of run 9 draws the same 55.9 mW.
+layout of run 14 draws 53.47 mW.
 
-.. table:: Power of one copy, run 10
+.. table:: Power of one copy, run 14
 
    ===================================  =========================
    Item                                 Value
    ===================================  =========================
-   workload power at TT                 55.9 mW
+   workload power at TT                 53.5 mW
    of which register files              21.2 mW
-   of which clock network               5.8 mW
-   of which leakage at TT               1.15 mW
-   leakage at SS                        not measured
-   current per rail at workload         79.9 mA at 0.70 V
-   four copies at workload              223.7 mW
-   four copies at 1.25 times workload   279.6 mW
+   of which clock network               5.7 mW
+   of which leakage at TT               1.12 mW
+   leakage at SS                        1.51 mW
+   current per rail at workload         76.4 mA at 0.70 V
+   four copies at workload              214.0 mW
+   four copies at 1.25 times workload   267.5 mW
    ===================================  =========================
 
-Leakage at SS (0.63 V, 100 C) has not been measured. The sign-off reports
-power at the typical corner only, and the timing models carry no leakage. It
-can be taken from a power analysis of the final layout with the SS
-libraries.
+Leakage at SS (0.63 V, 100 C) comes from ``make leakage``, a power analysis
+of the final layout with the SS libraries of all three threshold flavours
+and a duty of 0.5 on every pin, since the sign-off reports power at the
+typical corner only and the timing models carry no leakage. The register
+files have only a typical view (0.70 V, 25 C), so their 1.03 mW is taken
+unchanged at SS and is an estimate, and likely low for 100 C. Release 1.0's
+final layout read 1.67 mW by the same analysis, against 1.51 mW now.
+
+.. table:: Leakage of one copy at SS, make leakage
+
+   ====================  ===============  ===============
+   Cells                 Release 1.0      Release 1.1
+   ====================  ===============  ===============
+   RVT                   0.076 mW         0.061 mW
+   LVT                   0.123 mW         0.116 mW
+   SLVT                  0.440 mW         0.305 mW
+   standard cells        0.638 mW         0.482 mW
+   register files        1.031 mW         1.031 mW
+   one copy              1.669 mW         1.513 mW
+   four copies           6.68 mW          6.05 mW
+   ====================  ===============  ===============
 
 The final layout carries the drop ECO (specification, section 8). It moves
-82 clock buffers from one-sided row ends onto the rows' first strap pair and
+83 clock buffers from one-sided row ends onto the rows' first strap pair and
 adds M6 and M7 straps with their via arrays in free tracks. On the routed
-layout before the ECO (run 9) the drop was 1.78% (12.5 mV) on VDD and 1.64%
-(11.4 mV) on VSS.
+layout before the ECO (run 14) the drop was 1.83% (12.8 mV) on VDD and 1.50%
+(10.5 mV) on VSS.
 
 The static drop of each rail in the final layout is listed below. Static
 drop scales linearly with current, so the figures at 1.25 times the
-workload power are those of run 10 multiplied by 1.25. Dynamic drop has not
+workload power are those of run 14 multiplied by 1.25. Dynamic drop has not
 been analysed.
 
-.. table:: Static drop of one copy, run 10
+.. table:: Static drop of one copy, run 14
 
    ====  ======================  ===========================  ==============================
-   Rail  Workload (55.9 mW)      1.25 times (69.9 mW)         Worst point (um)
+   Rail  Workload (53.5 mW)      1.25 times (66.9 mW)         Worst point (um)
    ====  ======================  ===========================  ==============================
-   VDD   1.48% (10.4 mV)         1.85% (13.0 mV)              (165.3, 92.6), a row end east
-                                                              of the northeast output macro
-   VSS   1.39% (9.7 mV)          1.74% (12.2 mV)              (17.0, 22.7), a row end west of
-                                                              the southern input macro, just
-                                                              above the keep-out
+   VDD   1.42% (9.9 mV)          1.77% (12.4 mV)              (165.6, 92.1), east of the
+                                                              northeast output macro
+   VSS   1.34% (9.4 mV)          1.68% (11.7 mV)              (31.3, 11.3), a clock leaf
+                                                              buffer east of the southern
+                                                              input macro
    ====  ======================  ===========================  ==============================
 
 3.3 Drop budget
@@ -231,18 +247,18 @@ The chip can use the headroom of the final layout, listed below.
 .. table:: Drop at 1.25 times the workload power
 
    ====  ===============  ===============  ========================
-   Rail  Requirement      Block, run 10    Left for the chip path
+   Rail  Requirement      Block, run 14    Left for the chip path
    ====  ===============  ===============  ========================
-   VDD   3.00% (21.0 mV)  1.85% (13.0 mV)  1.15% (8.0 mV)
-   VSS   3.00% (21.0 mV)  1.74% (12.2 mV)  1.26% (8.8 mV)
+   VDD   3.00% (21.0 mV)  1.77% (12.4 mV)  1.23% (8.6 mV)
+   VSS   3.00% (21.0 mV)  1.68% (11.7 mV)  1.33% (9.3 mV)
    ====  ===============  ===============  ========================
 
 A later layout may use the whole locked limit, so the split must be fixed in
 the limits of the block before the chip path is designed. If the chip path
 is given p percent at 1.25 times the workload power, the limit of the block
 at the workload power becomes (3 - p) / 1.25 percent. A chip path of 1.0%
-(7.0 mV) sets the block limit at 1.6% (11.2 mV), which run 10 meets with
-0.12% to spare on VDD and 0.21% on VSS. Note that the chip path carries the
+(7.0 mV) sets the block limit at 1.6% (11.2 mV), which run 14 meets with
+0.18% to spare on VDD and 0.26% on VSS. Note that the chip path carries the
 current of all the copies that it feeds.
 
 4 Clocks and resets
@@ -256,50 +272,50 @@ The core tree includes the 13 macro clock pins, balanced with the registers.
 The three input macros' write pins sit behind the clock switch, on
 ``dig_clk`` in operation and on ``clk`` during memory BIST (specification,
 section 9). The insertion delay of the core tree from the ``clk`` pin, as
-the project's skew check measures it on the final layout of run 10 with the
+the project's skew check measures it on the final layout of run 14 with the
 routed wires extracted, is listed below.
 
-.. table:: Core tree (clk) insertion delay in ps, run 10
+.. table:: Core tree (clk) insertion delay in ps, run 14
 
    ==========================  ======================  ======================  ======================
    Sinks                       SS                      TT                      FF
    ==========================  ======================  ======================  ======================
-   10,832 registers            211.5 to 229.5,         156.4 to 172.2,         124.2 to 139.8,
-                               mean 217.7              mean 161.2              mean 129.5
-   13 macro clock pins         222.6 to 228.8,         163.8 to 170.2,         130.5 to 137.4,
-                               mean 225.1              mean 166.4              mean 133.3
-   3 write pins in BIST        218.9 to 228.8,         162.1 to 172.1,         130.6 to 140.7,
-                               mean 224.6              mean 167.9              mean 136.5
-   skew over 10,848 sinks      17.9                    15.8                    16.5
+   10,832 registers            211.6 to 234.6,         157.5 to 175.5,         126.4 to 142.3,
+                               mean 217.2              mean 162.1              mean 131.3
+   13 macro clock pins         222.6 to 234.6,         165.7 to 175.5,         133.9 to 142.3,
+                               mean 226.9              mean 169.1              mean 136.7
+   3 write pins in BIST        219.6 to 228.4,         163.3 to 172.5,         131.8 to 140.9,
+                               mean 224.8              mean 168.7              mean 137.1
+   skew over 10,848 sinks      22.9                    18.0                    15.9
    ==========================  ======================  ======================  ======================
 
-The skew limit is 80 ps at each corner. Until run 10 the skew check's
-extraction did not reach its timer, and its figures carried pin loads only;
-the check now reads its extraction back through a SPEF and fails where a
+The skew limit is 80 ps at each corner. The routed layout before the ECO
+reads 20.9, 16.2 and 14.5 ps; the ECO's moves of clock buffers add about
+2 ps. The check reads its extraction back through a SPEF and fails where a
 loaded driver has no wires. The chip's tree must balance its ``clk`` branch
 to this block against the block's insertion delay above.
 
 The skew check measures the core tree only. The mean clock arrival at the
 registers of each tree, as the sign-off measures it, is listed below. The
-port budgets of section 5 count from it, and run 9 gives it within 0.7 ps.
+port budgets of section 5 count from it.
 
-.. table:: Mean register clock arrival in ps, sign-off of run 10
+.. table:: Mean register clock arrival in ps, sign-off of run 14
 
    ===========  ======  ======  ======
    Clock        SS      TT      FF
    ===========  ======  ======  ======
-   ``clk``      224.6   168.0   136.2
-   ``dig_clk``  135.7   99.4    79.5
-   ``reg_clk``  92.7    68.6    55.1
-   ``tap_tck``  133.9   102.2   84.2
+   ``clk``      224.0   168.8   138.1
+   ``dig_clk``  143.0   104.0   82.5
+   ``reg_clk``  89.4    66.1    53.0
+   ``tap_tck``  133.1   100.9   82.6
    ===========  ======  ======  ======
 
 The port budgets count from the register whose clock arrives nearest the
 mean, not from the clock pin. The ``clk`` and ``dig_clk`` trees of the chip
 must therefore balance the registers that exchange data with a copy (those
 of the acquisition-memory controller and of the digitizer) against the clock
-pin of the copy plus its mean arrival, 224.6 ps for ``clk`` and 135.7 ps for
-``dig_clk`` at SS (run 10). The timing models carry each tree as minimum and
+pin of the copy plus its mean arrival, 224.0 ps for ``clk`` and 143.0 ps for
+``dig_clk`` at SS (run 14). The timing models carry each tree as minimum and
 maximum clock-tree-path arcs on its clock pin. The copies exchange no data
 with each other, so their clock pins need no balance among themselves.
 ``dig_clk`` must run during memory BIST, because the input macros' write
@@ -425,22 +441,23 @@ The slack of the final layout in both modes and at each corner is listed
 below. The macro paths rest on the register files' typical view with a 10%
 derate, so their slack is an estimate.
 
-.. table:: Slack in ps, sign-off of run 10
+.. table:: Slack in ps, sign-off of run 14
 
    =====  ======  =======  =======  =======
    Mode   Check   SS       TT       FF
    =====  ======  =======  =======  =======
-   func   setup   +26.7    +193.8   +243.2
-   func   hold    +42.2    +28.5    +17.4
-   shift  setup   +520.3   +658.5   +736.5
-   shift  hold    +42.2    +28.5    +17.4
+   func   setup   +27.1    +219.1   +257.3
+   func   hold    +36.9    +24.8    +14.7
+   shift  setup   +426.0   +594.8   +692.6
+   shift  hold    +36.9    +24.8    +14.7
    =====  ======  =======  =======  =======
 
 Flat timing of the chip reads hold inside a block 4 to 6 ps worse than the
 sign-off of the block, so the block must keep at least 10 ps of hold at FF
-in both modes (specification, section 11). The final layout keeps 17.4 ps
-in both modes, and flat timing can therefore read between 11.4 and 13.4 ps.
-The routed layout before the ECO kept 18.4 ps (run 9).
+in both modes (specification, section 11). The final layout keeps 14.7 ps
+in both modes, and flat timing can therefore read between 8.7 and 10.7 ps,
+no less than zero. The routed layout before the ECO kept 15.3 ps (run 14).
+Release 1.0 kept 17.4 ps at the cost of 11,405 more hold cells.
 
 6 Views
 =======
@@ -452,7 +469,7 @@ The routed layout before the ECO kept 18.4 ps (run 9).
 layout database, which is the drop ECO's. ``make stimulus`` writes the
 power-virus stimulus (``dfe_engine_workload_stimulus.txt``) and its activity
 (``dfe_engine_workload.saif``) into the same folder. The views listed below
-were built from the database of run 10 after that run.
+were built from the final database of run 14 after that run.
 
 .. table:: Hand-off views in build/handoff/
 
@@ -476,7 +493,7 @@ were built from the database of run 10 after that run.
    ===================  ====================================================  ============
 
 ``make check-handoff`` compares the views with the final layout, and it
-passed on the views built after run 10. Its checks are listed below.
+passed on the views built after run 14. Its checks are listed below.
 
 .. table:: Checks of make check-handoff
 
@@ -500,7 +517,7 @@ passed on the views built after run 10. Its checks are listed below.
 ``make check-handoff-fault`` runs the same check on an abstract without
 ``mem_valid``, the slow model with the area of its cells and constraints
 that source a file. It passes only when the check fails on exactly these
-views, and it passed after run 10.
+views, and it passed after run 14.
 
 To rebuild the views from a checkout, run ``make handoff``, ``make
 stimulus`` and ``make check-handoff``. ``make handoff`` builds the layout
@@ -518,8 +535,8 @@ The views have the limits listed below.
    ======================================  ==================================================================
    Limit                                   Consequence for the chip
    ======================================  ==================================================================
-   one RC rules file for all corners       The three SPEF files carry the same parasitics (55.2 pF of wire
-                                           capacitance at each corner, run 10), so corners differ in the
+   one RC rules file for all corners       The three SPEF files carry the same parasitics (51.8 pF of wire
+                                           capacitance at each corner, run 14), so corners differ in the
                                            cells only.
    typical-only register-file views        Macro paths carry a 10% derate, and power and drop are estimates.
    register files without layout           The GDS holds them as empty cells, and the merge of the chip must

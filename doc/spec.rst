@@ -454,17 +454,17 @@ the width table's 0.072 um spacing, so no signal is routed again for it.
 Each strap piece gets the grid's own via arrays wherever it crosses a strap
 of its net on the layer above or below.
 
-.. table:: Drop ECO additions (run 10)
+.. table:: Drop ECO additions (run 14)
 
    ===========================  =========================================
    Addition                     Amount
    ===========================  =========================================
-   clock buffers moved          82 of the 94 found on one-sided row ends
-   M7 straps                    1,041 um, 52% of the planned track length
-   M6 straps                    1,945 um, 33% of the planned track length
-   M6 to M7 via arrays          471 (4 x 7 cuts)
-   M7 to M8 via arrays          184 (21 x 7 cuts)
-   M5 to M6 via arrays          387 (1 x 2 cuts)
+   clock buffers moved          83 of the 91 found on one-sided row ends
+   M7 straps                    1,141 um, 56% of the planned track length
+   M6 straps                    2,134 um, 36% of the planned track length
+   M6 to M7 via arrays          519 (4 x 7 cuts)
+   M7 to M8 via arrays          206 (21 x 7 cuts)
+   M5 to M6 via arrays          419 (1 x 2 cuts)
    ===========================  =========================================
 
 The M8 and M9 meshes are kept as they are. Their straps are 1.6 um wide
@@ -481,14 +481,19 @@ register files and the mesh rather than row ends. Neither was added.
 The register files count the specification's 2.5 mW each, with no model of
 their own current, so the figures below are estimates.
 
-.. table:: Drop per rail before and after the ECO (runs 9 and 10)
+.. table:: Drop per rail before and after the ECO (run 14)
 
    ====  =============  ============  =====================================
    Rail  Routed layout  After ECO     After ECO, 1.25 x the workload power
    ====  =============  ============  =====================================
-   VDD   1.78%          1.48%         1.85% (limit 3%)
-   VSS   1.64%          1.39%         1.74% (limit 3%)
+   VDD   1.83%          1.42%         1.77% (limit 3%)
+   VSS   1.50%          1.34%         1.68% (limit 3%)
    ====  =============  ============  =====================================
+
+The routed layout's worst VDD point is a clock tree buffer (165.9, 84.5 um)
+east of the northeast output macro, which the ECO moves. Release 1.0's
+routed layout read 1.78% and 1.64%, and its final layout 1.48% and 1.39%
+(runs 9 and 10).
 
 The specification's limit is 3% per rail at 1.25 times the power-virus
 power. Static drop scales with current, so the sign-off limit is 2.4% (16.8
