@@ -23,6 +23,13 @@ otherwise. Overflow is the global router's estimate in tracks.
    9    hold margin, sign-off       whole sign-off  +26.7     0    +18.4      11        0          12,900
    10   drop ECO, straps and vias   whole sign-off  +26.7     0    +17.4      11        0          12,900
    11   release 1.0, clean clone    release runs    +26.7     0    +17.4      11        0          12,900
+   12   hold cells of release 1.0   measurement     +26.7     0    +18.4      11        0          12,900
+   13A  dont-use list, margins      detailed route  +2.2      0    +0.9       not read  0          12,051
+   13B  restitch, routed repair     whole sign-off  +24.9     0    +13.0      14        0          11,879
+   13C  SI pins' hold exception     detailed route  +23.0     0    +15.9      24        0          11,958
+   14   release 1.1 layout          whole sign-off  +28.4     0    +15.3      24        0          11,844
+   15   DRC windows by seed         DRC             +27.1     0    +14.7      24        0          11,844
+   16   release 1.1, clean clone    release runs    +28.4     0    +15.3      24        0          11,844
    ===  ==========================  ==============  ========  ===  =========  ========  =========  ==========
 
 The WNS of run 1 is the synthesis tool's layout estimate, not a timed
@@ -32,5 +39,10 @@ IR checks run again. Run 8's figures are the flow's own, after extraction.
 Run 9 signs off the routed layout with the block's configuration, and run
 10 the drop ECO's layout with its own, which failed only its frozen check,
 on the list of moved cells. Run 11 is the release run of both
-configurations from a clean checkout. Area counts standard cells and macros. The
-sign-off command's own record is ``runs/signoff.csv``.
+configurations from a clean checkout. Run 12 measures run 9's layout. Runs
+13A and 13C give the flow's own figures after extraction, and run 13B the
+sign-off of its routed layout with the block's configuration, which failed
+only its record check. Runs 14 and 16 give the routed layout's figures, and
+run 15 the final layout's, which its DRC runs judged. Area counts standard
+cells and macros. The sign-off command's own record is
+``runs/signoff.csv``.
