@@ -23,17 +23,17 @@ that captures there.
 
 .. table:: Hold cells of release 1.0 by endpoint and clock
 
-   ================  ======  =====  ========  ========  =======  =======
-   Clock             Total   Scan   Flop D    Macro     Port     Other
-   ================  ======  =====  ========  ========  =======  =======
-   clk               8,145   7,348  129       488       0        180
-   dig_clk           549     248    299       0         0        2
-   reg_clk           3,002   1,308  1,073     0         448      173
-   tap_tck           2,212   1,189  915       0         0        108
-   write_clk_dig     553     0      0         427       0        126
-   write_clk_bist    37      0      0         35        0        2
-   all               14,498  10,093 2,416     950       448      591
-   ================  ======  =====  ========  ========  =======  =======
+   ================  ======  ======  ======  ======  ======  ======
+   Clock             Total   Scan    Flop D  Macro   Port    Other
+   ================  ======  ======  ======  ======  ======  ======
+   clk               8,145   7,348   129     488     0       180
+   dig_clk           549     248     299     0       0       2
+   reg_clk           3,002   1,308   1,073   0       448     173
+   tap_tck           2,212   1,189   915     0       0       108
+   write_clk_dig     553     0       0       427     0       126
+   write_clk_bist    37      0       0       35      0       2
+   all               14,498  10,093  2,416   950     448     591
+   ================  ======  ======  ======  ======  ======  ======
 
 Three causes stand out.
 

@@ -57,18 +57,18 @@ in the table is the flow's own, on its extraction; the counts are those of
 
 .. table:: Trials against release 1.0
 
-   ==============================  ==========  ========  ========  ========
-   Figure                          Release 1.0 Trial A   Trial B   Trial C
-   ==============================  ==========  ========  ========  ========
-   ends repaired, global routes    8,374       3,239     1,608     1,480
-   hold cells, global routes       8,532       4,762     3,141     2,622
-   hold cells, extracted wires     none        none      559       470
-   hold cells in all               14,498      4,776     3,705     3,093
-   placed standard cells           76,305      66,331    65,012    64,500
-   setup, extracted (ps)           +21.3       +2.2      +19.3     +23.0
-   hold, extracted (ps)            +19.8       +0.9      +15.9     +15.9
-   design area, flow report (um2)  13,014      12,051    11,993    11,958
-   ==============================  ==========  ========  ========  ========
+   ==============================  ===========  ========  ========  ========
+   Figure                          Release 1.0  Trial A   Trial B   Trial C
+   ==============================  ===========  ========  ========  ========
+   ends repaired, global routes    8,374        3,239     1,608     1,480
+   hold cells, global routes       8,532        4,762     3,141     2,622
+   hold cells, extracted wires     none         none      559       470
+   hold cells in all               14,498       4,776     3,705     3,093
+   placed standard cells           76,305       66,331    65,012    64,500
+   setup, extracted (ps)           +21.3        +2.2      +19.3     +23.0
+   hold, extracted (ps)            +19.8        +0.9      +15.9     +15.9
+   design area, flow report (um2)  13,014       12,051    11,993    11,958
+   ==============================  ===========  ========  ========  ========
 
 Trial B's routed layout went through the whole sign-off of the block's
 configuration. Every check passed but ``record``, whose figures it had

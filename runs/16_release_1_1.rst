@@ -1,6 +1,6 @@
-==================================
+===================================
 Run 16: release 1.1, clean checkout
-==================================
+===================================
 
 Release 1.1 is commit 795ea12. The release run cloned it into a fresh
 folder with an empty ``build/`` and an empty home folder, and ran ``make
