@@ -48,6 +48,19 @@ endef
 FORCE:
 
 # ============================================================================
+# Tools on the machine
+# ============================================================================
+
+# Every tool that the build calls must be on PATH before anything runs.
+TOOL_COMMANDS = $(GATESYN) $(EQCHECK) $(LAYPNR) $(POPPY)
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; test $$missing -eq 0
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 
@@ -140,9 +153,9 @@ $(PLACED_NETLIST): $(BUILD)/eqcheck/netlists/inputs.sha256
 	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
 	@test -s $@
 
-.PHONY: eqcheck-placed
-eqcheck-placed: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(PLACED_NETLIST) EQ_STAGES=$(SYN_DIR)/stages \
+.PHONY: equivalence-placed
+equivalence-placed: $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PLACED_NETLIST) EQ_STAGES=$(SYN_DIR)/stages \
 	    EQ_RTL="$(sort $(shell find $(SYN_DIR)/src -name '*.sv'))"
 
 # ============================================================================
