@@ -19,7 +19,7 @@ NETLIST   ?= $(SYN_NETLIST)
 
 include tools/tools.mk
 
-.PHONY: all elab synth eqcheck
+.PHONY: all elab synth equivalence
 all: synth
 
 # ============================================================================
@@ -39,7 +39,7 @@ synth: $(SYN_NETLIST) $(SYN_DIR)/counts.rpt
 # Equivalence
 # ============================================================================
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 	@echo "equivalent: $(NETLIST)"
 
 # ============================================================================

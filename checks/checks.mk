@@ -70,7 +70,7 @@ signoff-early: views $(PNR_DIR)/3_global_place.odb
 # Continuous integration
 # ============================================================================
 
-CI_STEPS ?= check-model signoff-function flow-ci eqcheck-placed signoff-early check-floorplan check-floorplan-fault \
+CI_STEPS ?= check-model signoff-function flow-ci equivalence-placed signoff-early check-floorplan check-floorplan-fault \
             check-scan-placed check-reset-x
 
 ci:
