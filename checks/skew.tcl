@@ -156,7 +156,7 @@ proc latency {pin clock edge} {
 set sinks {}
 foreach edge {rise fall} {
   foreach pin [all_registers -${edge}_clock $core_clock -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] is_macro]} continue
+    if {[get_property [$pin instance] ref_name] in [list $input_macro $output_macro]} continue
     lappend sinks [list register $pin $core_clock $edge]
   }
 }
@@ -183,6 +183,17 @@ foreach master [list $input_macro $output_macro] {
 }
 if {$macro_count != $core_macro_pins || $switched_count != $switched_pins} {
   fail "expected $core_macro_pins macro clock pins and $switched_pins behind the switch, found $macro_count and $switched_count"
+}
+
+# Each macro clock pin hangs alone on a buffer of its own
+foreach sink $sinks {
+  lassign $sink kind pin
+  if {$kind eq "register"} continue
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    fail "[get_full_name $pin] shares its clock net [get_full_name $net] with [expr {[llength $loads] - 1}] other loads"
+  }
 }
 
 # ============================================================================
