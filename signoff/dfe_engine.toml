@@ -6,6 +6,8 @@
 include = ["signoff/dfe_engine.limits.toml", "signoff/dfe_engine_common.toml",
            "signoff/dfe_engine_faults.toml"]
 
+design = "design.json"
+
 # The routed database that the frozen layout scripts build. The drop ECO on
 # it has a configuration of its own.
 [files]

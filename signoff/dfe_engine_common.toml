@@ -1,9 +1,7 @@
 # ----------------------------------------------------------------------------
 # dfe_engine_common.toml
-# Design, modes, macros and crossings of the block and its ECO
+# Modes, macros and crossings of the block and its ECOs
 # ----------------------------------------------------------------------------
-
-design = "design.json"
 
 # ============================================================================
 # Modes

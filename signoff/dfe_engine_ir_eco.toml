@@ -6,6 +6,8 @@
 include = ["signoff/dfe_engine_ir_eco.limits.toml", "signoff/dfe_engine_common.toml",
            "signoff/dfe_engine_ir_eco_moved.toml"]
 
+design = "design.json"
+
 [files]
 synth = "build/syn/dfe_engine.v"
 def   = "build/pnr/7_ir_eco.def"
