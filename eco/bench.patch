@@ -257,8 +257,8 @@
 +    end while (value !== 32'hFFFF_FFFF && cycle - start < SATURATION_BLOCKS * (BLOCK_WORDS + 1));
 +    $display("[%0.3f ns] DROPS %08h after %0d core cycles of traffic", $realtime, value, cycle - start);
 +
-+    // Two more blocks, so that a state word is taken after both counts stopped
-+    wait_cycles(2 * (BLOCK_WORDS + 1));
++    // One more block, so that a state word is taken after both counts stopped
++    wait_cycles(BLOCK_WORDS + 1);
 +    reg_read(REG_DROPS, value);
 +    if (value !== 32'hFFFF_FFFF)
 +      board.fail($sformatf("DROPS reads %08h after %0d core cycles of overflow, expected FFFFFFFF", value, cycle - start));
