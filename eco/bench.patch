@@ -215,7 +215,7 @@
  
      // Core reset while words wait on the link
      ready_mode = READY_LOW;
-@@ -1131,6 +1141,56 @@
+@@ -1131,6 +1141,58 @@
      drain_and_check();
    endtask
  
@@ -237,6 +237,8 @@
 +    board.word_mode      = WORDS_FIXED;
 +    board.fixed_samples  = {board.random32(), board.random32(), board.random32(), board.random32(), board.random32()};
 +    board.input_overflow = 1'b1;
++
++    // Every input loss of the run is counted
 +    board.window_from.push_back($realtime);
 +    board.window_to.push_back(NEVER);
 +    board.window_counted.push_back(1'b1);
@@ -261,7 +263,7 @@
 +    wait_cycles(BLOCK_WORDS + 1);
 +    reg_read(REG_DROPS, value);
 +    if (value !== 32'hFFFF_FFFF)
-+      board.fail($sformatf("DROPS reads %08h after %0d core cycles of overflow, expected FFFFFFFF", value, cycle - start));
++      board.fail($sformatf("DROPS reads %08h after %0d core cycles of traffic, expected FFFFFFFF", value, cycle - start));
 +    drain_and_check();
 +    if (board.counted_skips <= DROP_COUNT_LIMIT || board.output_dropped <= DROP_COUNT_LIMIT)
 +      board.fail($sformatf("%0d input and %0d output drops, which do not pass 65535", board.counted_skips, board.output_dropped));
@@ -272,7 +274,7 @@
    // ==========================================================================
    // Run selection and watchdog
    // ==========================================================================
-@@ -1143,6 +1203,7 @@
+@@ -1143,6 +1205,7 @@
        "adaptation":   watchdog_ns = 40000.0;
        "coefficients": watchdog_ns = 40000.0;
        "backpressure": watchdog_ns = 30000.0;
@@ -280,7 +282,7 @@
        default:        watchdog_ns = 25000.0;
      endcase
      #(watchdog_ns);
-@@ -1156,7 +1217,8 @@
+@@ -1156,7 +1219,8 @@
      wait (configured);
      case (test_name)
        "workload", "throughput", "adaptation", "coefficients", "backpressure",
@@ -290,7 +292,7 @@
        default: begin
          board.fail($sformatf("unknown test %s", test_name));
          end_run();
-@@ -1175,5 +1237,6 @@
+@@ -1175,5 +1239,6 @@
    initial begin wait (configured); if (test_name == "reset_tap")     begin run_reset_tap();    end_run(); end end
    initial begin wait (configured); if (test_name == "reset_test_mode") begin run_reset_test_mode(); end_run(); end end
    initial begin wait (configured); if (test_name == "mbist")         begin run_mbist();        end_run(); end end
