@@ -363,6 +363,15 @@ columns and a 15 um link strip lies east of them, because rows narrower than
 14 um beside a macro get no taps. Macros block M1 to M4, so wires pass over
 them on M5 to M7.
 
+The output FIFO keeps the last-word flag of each of its 128 entries in
+flops, written and read with the macros' addresses. The flags, their write
+decode, their read mux and the two address registers form a cluster of about
+660 cells with few nets to the rest of the design. Without a constraint the
+placer put the cluster in free space at the northwest corner, 110 um from
+the output macros (releases 1.0 and 1.1). A placement fence of about
+14 x 14 um, sized for 55% utilization, holds it beside the middle macro of
+the western output column since release 1.2.
+
 Pins lie on their interface's edge in bus order: the digitizer on the west
 edge and the memory link on the east edge, both on M4 and M6, and the
 register port, TAP, scan, clocks and resets on the north edge on M5 and M7.
