@@ -165,30 +165,29 @@ proc scan::centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Serpentine order over horizontal bands, west to east and back. A band
-# height of sqrt(3 A / n) makes the mean step along x and across the band
-# alike for n cells spread over an area A.
-proc scan::serpentine {insts} {
-  if {[llength $insts] < 2} {
-    return $insts
+# Serpentine order over horizontal bands, west to east and back, of cells
+# by their centres or of other items by the points given. A band height of
+# sqrt(3 A / n) makes the mean step along x and across the band alike for n
+# items spread over an area A.
+proc scan::serpentine {items {points {}}} {
+  if {[llength $items] < 2} {
+    return $items
   }
-  set xs {}
-  set ys {}
-  foreach inst $insts {
-    lassign [centre $inst] x y
-    lappend xs $x
-    lappend ys $y
+  if {![llength $points]} {
+    set points [lmap inst $items { centre $inst }]
   }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
   set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $insts])))}]
+  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $items])))}]
   set keyed {}
-  foreach inst $insts x $xs y $ys {
+  foreach item $items x $xs y $ys {
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list $row $key $item]
   }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 proc scan::partition {items count} {
@@ -431,25 +430,6 @@ proc scan::enable_tree {} {
 # Stitch again behind the clock tree
 # ----------------------------------------------------------------------------
 
-# Serpentine order of items by their points, as for cells above
-proc scan::serpentine_points {items points} {
-  if {[llength $items] < 2} {
-    return $items
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $items])))}]
-  set keyed {}
-  foreach item $items x $xs y $ys {
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $item]
-  }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
-}
-
 # Scan pins and gate inputs that a net reaches through buffers and
 # inverters, which placement's repair may have put on a link. The cells
 # passed are kept in link_buffers.
@@ -533,7 +513,7 @@ proc scan::leaf_order {insts} {
     lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
   set order {}
-  foreach name [serpentine_points $names $centres] {
+  foreach name [serpentine $names $centres] {
     lappend order {*}[serpentine [dict get $groups $name]]
   }
   return [list $order [dict size $groups]]
