@@ -70,14 +70,30 @@ proc scan::data_net {inst} {
   return [$iterm getNet]
 }
 
+# Spare flops stay out of every chain, and so out of every list of flops here
+proc scan::spare {inst} {
+  string match spare_* [$inst getName]
+}
+
+# Register instances that all_registers gives for the options, spares left out
+proc scan::registers {args} {
+  set result {}
+  foreach cell [all_registers {*}$args -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![spare $inst]} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
 # Register instances by clock and edge: {clock {rise {...} fall {...}}}
 proc scan::domains {} {
   set result {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach edge {rise fall} {
-      set cells [all_registers -${edge}_clock $clock -edge_triggered -cells]
-      dict set result $name $edge [lmap cell $cells { sta::sta_to_db_inst $cell }]
+      dict set result $name $edge [registers -${edge}_clock $clock -edge_triggered]
     }
   }
   return $result
@@ -87,9 +103,12 @@ proc scan::domains {} {
 proc scan::reset_sync_flops {} {
   set found {}
   foreach pin [all_registers -async_pins] {
-    dict set found [[sta::sta_to_db_pin $pin] getInst] 1
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![spare $inst]} {
+      dict set found $inst 1
+    }
   }
-  set registers [lmap cell [all_registers -edge_triggered -cells] { sta::sta_to_db_inst $cell }]
+  set registers [registers -edge_triggered]
   for {set stage 0} {$stage < 2} {incr stage} {
     set added {}
     foreach inst $registers {
@@ -113,8 +132,7 @@ proc scan::candidates {} {
     dict set excluded $inst 1
   }
   set result {}
-  foreach cell [all_registers -edge_triggered -cells] {
-    set inst [sta::sta_to_db_inst $cell]
+  foreach inst [registers -edge_triggered] {
     if {[dict exists $excluded $inst] || [$inst isBlock]} continue
     set master [$inst getMaster]
     if {[twin [$master getName]] eq "" && ![string match SDF* [$master getName]]} {
@@ -210,7 +228,7 @@ proc scan::first_stages {} {
       foreach path [find_timing_paths -from $from -to $to -path_delay max \
                       -group_path_count 1000000 -endpoint_path_count 1] {
         set pin [sta::sta_to_db_pin [get_property $path endpoint]]
-        if {$pin ne "NULL"} {
+        if {$pin ne "NULL" && ![spare [$pin getInst]]} {
           dict set found [$pin getInst] 1
         }
       }
@@ -447,7 +465,7 @@ proc scan::link_loads {net} {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+      if {($pin eq "SI" && ![spare $inst]) || [string match scan_out_gate_* [$inst getName]]} {
         lappend found $iterm
       } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         dict set link_buffers [$inst getName] 1
