@@ -69,10 +69,27 @@ $(eval $(call stamp_rule,3_check,flow/check.tcl $(FLOW_COMMON) $(PNR_DIR)/3_glob
 $(PNR_DIR)/3_global_place.check: $(PNR_DIR)/3_check.inputs
 	$(call run_stage,flow/check.tcl,3_check,$@)
 
-$(eval $(call stamp_rule,4_place,flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/3_global_place.odb))
+$(eval $(call stamp_rule,4_place,flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(PNR_DIR)/3_global_place.odb))
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.inputs
 	$(call run_stage,flow/place.tcl,4_place,$@)
+	@grep -E "^spares: [0-9]" $(PNR_DIR)/4_place.log
 	@grep -E "^(worst slack|tns)" $(PNR_DIR)/4_place.rpt
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+.PHONY: check-spares-fault
+
+# The spare script on the placed layout with a blockage over the middle of
+# the core must stop on the cells that it leaves out of reach.
+check-spares-fault: $(PNR_DIR)/4_place.odb
+	@mkdir -p $(LAYOUT_CHECKS)/spares_fault
+	@$(PNR_ENV) timeout 600 $(PNR_RUN) flow/spares_fault.tcl > $(LAYOUT_CHECKS)/spares_fault/spares.log 2>&1; status=$$?; \
+	  grep -E "beyond the reach" $(LAYOUT_CHECKS)/spares_fault/spares.log; \
+	  test $$status -ne 0 && grep -q "beyond the reach" $(LAYOUT_CHECKS)/spares_fault/spares.log \
+	  || { echo "spare check did not catch the cells out of reach"; exit 1; }
+	@echo "spare check caught the cells out of reach"
 
 # ============================================================================
 # Bumps and picture

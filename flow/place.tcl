@@ -23,6 +23,17 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups take free sites of the legal placement, before setup repair
+source $flow_dir/spares.tcl
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
 estimate_parasitics -placement
 repair_timing -setup
 buffer_bare_ports
