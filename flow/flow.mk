@@ -82,7 +82,9 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.inputs
 .PHONY: check-spares-fault
 
 # The spare script on the placed layout with a blockage over the middle of
-# the core must stop on the cells that it leaves out of reach.
+# the core must stop on the cells that it leaves out of reach, and the
+# spare flop check on the placed layout, which has no trees yet, must stop
+# on a flop that hangs on no leaf.
 check-spares-fault: $(PNR_DIR)/4_place.odb
 	@mkdir -p $(LAYOUT_CHECKS)/spares_fault
 	@$(PNR_ENV) timeout 600 $(PNR_RUN) flow/spares_fault.tcl > $(LAYOUT_CHECKS)/spares_fault/spares.log 2>&1; status=$$?; \
@@ -90,6 +92,11 @@ check-spares-fault: $(PNR_DIR)/4_place.odb
 	  test $$status -ne 0 && grep -q "beyond the reach" $(LAYOUT_CHECKS)/spares_fault/spares.log \
 	  || { echo "spare check did not catch the cells out of reach"; exit 1; }
 	@echo "spare check caught the cells out of reach"
+	@$(PNR_ENV) timeout 600 $(PNR_RUN) flow/spare_clocks_fault.tcl > $(LAYOUT_CHECKS)/spares_fault/clocks.log 2>&1; status=$$?; \
+	  grep -E "on no leaf" $(LAYOUT_CHECKS)/spares_fault/clocks.log; \
+	  test $$status -ne 0 && grep -q "on no leaf of a tree" $(LAYOUT_CHECKS)/spares_fault/clocks.log \
+	  || { echo "spare flop check did not catch the flops off the trees"; exit 1; }
+	@echo "spare flop check caught the flops off the trees"
 
 # ============================================================================
 # Bumps and picture
@@ -141,7 +148,7 @@ route: $(PNR_DIR)/6_route.odb
 final: $(FINAL_DEF)
 gds: $(ROUTED_GDS) $(FINAL_GDS)
 
-$(eval $(call stamp_rule,5_cts,flow/cts.tcl flow/scan.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb))
+$(eval $(call stamp_rule,5_cts,flow/cts.tcl flow/spare_clocks.tcl flow/scan.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb))
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.inputs
 	$(call run_stage,flow/cts.tcl,5_cts,$@)
 	@grep -E "^cts:" $(PNR_DIR)/5_cts.log
