@@ -79,7 +79,15 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.inputs
 # Spare cells
 # ============================================================================
 
-.PHONY: check-spares-fault
+.PHONY: spare-reach check-spares-fault
+
+# Delay that a spare gate pair adds with its distance from the logic, on
+# the placed layout
+spare-reach: $(PNR_DIR)/4_place.odb
+	@mkdir -p $(LAYOUT_CHECKS)
+	@$(PNR_ENV) timeout 600 $(PNR_RUN) flow/spare_reach.tcl > $(LAYOUT_CHECKS)/spare_reach.log 2>&1 \
+	  || { tail -20 $(LAYOUT_CHECKS)/spare_reach.log; exit 1; }
+	@grep -E "^reach:" $(LAYOUT_CHECKS)/spare_reach.log
 
 # The spare script on the placed layout with a blockage over the middle of
 # the core must stop on the cells that it leaves out of reach, and the
