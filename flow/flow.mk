@@ -69,10 +69,42 @@ $(eval $(call stamp_rule,3_check,flow/check.tcl $(FLOW_COMMON) $(PNR_DIR)/3_glob
 $(PNR_DIR)/3_global_place.check: $(PNR_DIR)/3_check.inputs
 	$(call run_stage,flow/check.tcl,3_check,$@)
 
-$(eval $(call stamp_rule,4_place,flow/place.tcl $(FLOW_COMMON) $(PNR_DIR)/3_global_place.odb))
+$(eval $(call stamp_rule,4_place,flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(PNR_DIR)/3_global_place.odb))
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.inputs
 	$(call run_stage,flow/place.tcl,4_place,$@)
+	@grep -E "^spares: [0-9]" $(PNR_DIR)/4_place.log
 	@grep -E "^(worst slack|tns)" $(PNR_DIR)/4_place.rpt
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+.PHONY: spare-reach check-spares-fault
+
+# Delay that a spare gate pair adds with its distance from the logic, on
+# the placed layout
+spare-reach: $(PNR_DIR)/4_place.odb
+	@mkdir -p $(LAYOUT_CHECKS)
+	@$(PNR_ENV) timeout 600 $(PNR_RUN) flow/spare_reach.tcl > $(LAYOUT_CHECKS)/spare_reach.log 2>&1 \
+	  || { tail -20 $(LAYOUT_CHECKS)/spare_reach.log; exit 1; }
+	@grep -E "^reach:" $(LAYOUT_CHECKS)/spare_reach.log
+
+# The spare script on the placed layout with a blockage over the middle of
+# the core must stop on the cells that it leaves out of reach, and the
+# spare flop check on the placed layout, which has no trees yet, must stop
+# on a flop that hangs on no leaf.
+check-spares-fault: $(PNR_DIR)/4_place.odb
+	@mkdir -p $(LAYOUT_CHECKS)/spares_fault
+	@$(PNR_ENV) timeout 600 $(PNR_RUN) flow/spares_fault.tcl > $(LAYOUT_CHECKS)/spares_fault/spares.log 2>&1; status=$$?; \
+	  grep -E "beyond the reach" $(LAYOUT_CHECKS)/spares_fault/spares.log; \
+	  test $$status -ne 0 && grep -q "beyond the reach" $(LAYOUT_CHECKS)/spares_fault/spares.log \
+	  || { echo "spare check did not catch the cells out of reach"; exit 1; }
+	@echo "spare check caught the cells out of reach"
+	@$(PNR_ENV) timeout 600 $(PNR_RUN) flow/spare_clocks_fault.tcl > $(LAYOUT_CHECKS)/spares_fault/clocks.log 2>&1; status=$$?; \
+	  grep -E "on no leaf" $(LAYOUT_CHECKS)/spares_fault/clocks.log; \
+	  test $$status -ne 0 && grep -q "on no leaf of a tree" $(LAYOUT_CHECKS)/spares_fault/clocks.log \
+	  || { echo "spare flop check did not catch the flops off the trees"; exit 1; }
+	@echo "spare flop check caught the flops off the trees"
 
 # ============================================================================
 # Bumps and picture
@@ -124,7 +156,7 @@ route: $(PNR_DIR)/6_route.odb
 final: $(FINAL_DEF)
 gds: $(ROUTED_GDS) $(FINAL_GDS)
 
-$(eval $(call stamp_rule,5_cts,flow/cts.tcl flow/scan.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb))
+$(eval $(call stamp_rule,5_cts,flow/cts.tcl flow/spare_clocks.tcl flow/scan.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb))
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.inputs
 	$(call run_stage,flow/cts.tcl,5_cts,$@)
 	@grep -E "^cts:" $(PNR_DIR)/5_cts.log

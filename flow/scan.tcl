@@ -70,14 +70,30 @@ proc scan::data_net {inst} {
   return [$iterm getNet]
 }
 
+# Spare flops stay out of every chain, and so out of every list of flops here
+proc scan::spare {inst} {
+  string match spare_* [$inst getName]
+}
+
+# Register instances that all_registers gives for the options, spares left out
+proc scan::registers {args} {
+  set result {}
+  foreach cell [all_registers {*}$args -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![spare $inst]} {
+      lappend result $inst
+    }
+  }
+  return $result
+}
+
 # Register instances by clock and edge: {clock {rise {...} fall {...}}}
 proc scan::domains {} {
   set result {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach edge {rise fall} {
-      set cells [all_registers -${edge}_clock $clock -edge_triggered -cells]
-      dict set result $name $edge [lmap cell $cells { sta::sta_to_db_inst $cell }]
+      dict set result $name $edge [registers -${edge}_clock $clock -edge_triggered]
     }
   }
   return $result
@@ -87,9 +103,12 @@ proc scan::domains {} {
 proc scan::reset_sync_flops {} {
   set found {}
   foreach pin [all_registers -async_pins] {
-    dict set found [[sta::sta_to_db_pin $pin] getInst] 1
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![spare $inst]} {
+      dict set found $inst 1
+    }
   }
-  set registers [lmap cell [all_registers -edge_triggered -cells] { sta::sta_to_db_inst $cell }]
+  set registers [registers -edge_triggered]
   for {set stage 0} {$stage < 2} {incr stage} {
     set added {}
     foreach inst $registers {
@@ -113,8 +132,7 @@ proc scan::candidates {} {
     dict set excluded $inst 1
   }
   set result {}
-  foreach cell [all_registers -edge_triggered -cells] {
-    set inst [sta::sta_to_db_inst $cell]
+  foreach inst [registers -edge_triggered] {
     if {[dict exists $excluded $inst] || [$inst isBlock]} continue
     set master [$inst getMaster]
     if {[twin [$master getName]] eq "" && ![string match SDF* [$master getName]]} {
@@ -165,30 +183,29 @@ proc scan::centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Serpentine order over horizontal bands, west to east and back. A band
-# height of sqrt(3 A / n) makes the mean step along x and across the band
-# alike for n cells spread over an area A.
-proc scan::serpentine {insts} {
-  if {[llength $insts] < 2} {
-    return $insts
+# Serpentine order over horizontal bands, west to east and back, of cells
+# by their centres or of other items by the points given. A band height of
+# sqrt(3 A / n) makes the mean step along x and across the band alike for n
+# items spread over an area A.
+proc scan::serpentine {items {points {}}} {
+  if {[llength $items] < 2} {
+    return $items
   }
-  set xs {}
-  set ys {}
-  foreach inst $insts {
-    lassign [centre $inst] x y
-    lappend xs $x
-    lappend ys $y
+  if {![llength $points]} {
+    set points [lmap inst $items { centre $inst }]
   }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
   set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
   set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $insts])))}]
+  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $items])))}]
   set keyed {}
-  foreach inst $insts x $xs y $ys {
+  foreach item $items x $xs y $ys {
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list $row $key $item]
   }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 proc scan::partition {items count} {
@@ -211,7 +228,7 @@ proc scan::first_stages {} {
       foreach path [find_timing_paths -from $from -to $to -path_delay max \
                       -group_path_count 1000000 -endpoint_path_count 1] {
         set pin [sta::sta_to_db_pin [get_property $path endpoint]]
-        if {$pin ne "NULL"} {
+        if {$pin ne "NULL" && ![spare [$pin getInst]]} {
           dict set found [$pin getInst] 1
         }
       }
@@ -431,25 +448,6 @@ proc scan::enable_tree {} {
 # Stitch again behind the clock tree
 # ----------------------------------------------------------------------------
 
-# Serpentine order of items by their points, as for cells above
-proc scan::serpentine_points {items points} {
-  if {[llength $items] < 2} {
-    return $items
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set band [expr {max(1, int(sqrt(3.0 * $width * $height / [llength $items])))}]
-  set keyed {}
-  foreach item $items x $xs y $ys {
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $item]
-  }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
-}
-
 # Scan pins and gate inputs that a net reaches through buffers and
 # inverters, which placement's repair may have put on a link. The cells
 # passed are kept in link_buffers.
@@ -467,7 +465,7 @@ proc scan::link_loads {net} {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+      if {($pin eq "SI" && ![spare $inst]) || [string match scan_out_gate_* [$inst getName]]} {
         lappend found $iterm
       } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         dict set link_buffers [$inst getName] 1
@@ -533,7 +531,7 @@ proc scan::leaf_order {insts} {
     lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
   }
   set order {}
-  foreach name [serpentine_points $names $centres] {
+  foreach name [serpentine $names $centres] {
     lappend order {*}[serpentine [dict get $groups $name]]
   }
   return [list $order [dict size $groups]]
