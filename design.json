@@ -9,6 +9,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_switch.sv",
+    "rtl/revision_field.sv",
     "rtl/sram_2clk.sv",
     "rtl/ctle_prefix_level.sv",
     "rtl/ctle.sv",

@@ -51,7 +51,8 @@ module register_file #(
   localparam logic [7:0]  ADDRESS_BLOCKS      = 8'h07;
   localparam logic [7:0]  ADDRESS_TAP         = 8'h08;
 
-  localparam logic [31:0] ID_VALUE            = 32'hDFE0_0001 | (32'(SPECULATED_TAPS) << 8);
+  localparam logic [23:0] ID_FIXED            = 24'hDFE000 | 24'(SPECULATED_TAPS);
+  localparam logic [7:0]  ID_REVISION         = 8'h01;
   localparam logic [9:0]  CONTROL_RESET       = 10'b0001_0001_11;
   localparam logic [23:0] COEF_RESET          = 24'h00_40_00;
 
@@ -60,6 +61,7 @@ module register_file #(
   logic [23:0] coef;
   logic [9:0]  value_staged;
   logic [31:0] read_value;
+  logic [7:0]  id_revision;
 
   assign access_start = access_request && !access_done;
 
@@ -110,10 +112,17 @@ module register_file #(
   // Reads and handshake
   // ----------------------------------------------------------------------------
 
+  revision_field #(
+    .WIDTH (8),
+    .VALUE (ID_REVISION)
+  ) u_revision_id (
+    .value (id_revision)
+  );
+
   always_comb begin
     read_value = '0;
     case (access_address)
-      ADDRESS_ID          : read_value = ID_VALUE;
+      ADDRESS_ID          : read_value = {ID_FIXED, id_revision};
       ADDRESS_CONTROL     : read_value = {20'd0, control};
       ADDRESS_STATUS      : read_value = {30'd0, bist_hold, ctle_pending};
       ADDRESS_CTLE_COEF   : read_value = {8'd0, coef};

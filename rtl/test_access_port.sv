@@ -19,11 +19,12 @@ module test_access_port (
   // Instructions and states
   // ----------------------------------------------------------------------------
 
-  localparam logic [3:0]  IR_CAPTURE    = 4'b0101;
-  localparam logic [3:0]  IDCODE        = 4'b0001;
-  localparam logic [3:0]  MBIST_CONTROL = 4'b1000;
-  localparam logic [3:0]  MBIST_STATUS  = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE  = 32'h1DFE_0001;
+  localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
+  localparam logic [3:0]  IDCODE         = 4'b0001;
+  localparam logic [3:0]  MBIST_CONTROL  = 4'b1000;
+  localparam logic [3:0]  MBIST_STATUS   = 4'b1001;
+  localparam logic [27:0] IDCODE_FIXED   = 28'hDFE_0001;
+  localparam logic [3:0]  IDCODE_VERSION = 4'h1;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'h0,
@@ -53,6 +54,7 @@ module test_access_port (
   logic        select_idcode;
   logic        select_control;
   logic        select_status;
+  logic [3:0]  idcode_version;
 
   // ----------------------------------------------------------------------------
   // State machine
@@ -116,6 +118,13 @@ module test_access_port (
   // Data registers
   // ----------------------------------------------------------------------------
 
+  revision_field #(
+    .WIDTH (4),
+    .VALUE (IDCODE_VERSION)
+  ) u_revision_version (
+    .value (idcode_version)
+  );
+
   sync_2ff #(.WIDTH(10)) u_sync_status (
     .clk        (tap_tck),
     .rst_sync_n (rst_sync_n),
@@ -130,7 +139,7 @@ module test_access_port (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       if (select_idcode) begin
-        dr_shift <= IDCODE_VALUE;
+        dr_shift <= {idcode_version, IDCODE_FIXED};
       end else if (select_status) begin
         dr_shift <= {22'd0, status_sync};
       end else begin
