@@ -18,7 +18,7 @@ scan-shift-sim:
 	    -f $(SCAN_DIR)/sources.f --top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; \
 	    echo $$? > $(SCAN_DIR)/sim.status
 
-# RTL in four states, with the kit's sequential models for the clock gates
+# RTL in four states, with the kit's models for the clock gates and tie cells
 reset-x-sim:
 	@mkdir -p $(RESET_X_DIR)
 	rm -f $(RESET_X_DIR)/sim.log $(RESET_X_DIR)/sim.status

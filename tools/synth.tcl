@@ -47,6 +47,12 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Both tie cells of every revision bit stay, the open one too, so that a
+# metal change can move the bit. Without dont_touch a constant cell goes.
+set revision_cells [get_cells -hierarchical -filter {ref_name =~ TIE*} *u_revision_*]
+if {![llength $revision_cells]} { error "no tie cells of the revision fields found" }
+set_dont_touch $revision_cells
+
 # ============================================================================
 # Synthesis
 # ============================================================================

@@ -157,14 +157,16 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # sources
 ROUTED_REPAIR = tools/routed_repair.tcl
 
-CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-POPPY_SIM   = $(POPPY) sim -v $(CELL_MODELS)
+# Sequential cells for the clock gates, simple ones for the revision tie cells
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+POPPY_SIM   = $(POPPY) sim $(addprefix -v ,$(CELL_MODELS))
 
-# Elaboration of the RTL with the macro and clock-gate models
+# Elaboration of the RTL with the macro models and the kit's cell models
 $(BUILD)/elab/inputs.sha256: FORCE
-	$(call content_stamp,$(POPPY) --version, $(RTL_FILES) $(wildcard rtl/macros/*.v))
+	$(call content_stamp,$(POPPY) --version, $(RTL_FILES) $(wildcard rtl/macros/*.v) $(CELL_MODELS))
 
 $(BUILD)/elab/elab.log: $(BUILD)/elab/inputs.sha256
-	$(POPPY) elab $(RTL_FILES) $(wildcard rtl/macros/*.v) -v $(CELL_MODELS) --top $(TOP) > $@.new 2>&1 \
+	$(POPPY) elab $(RTL_FILES) $(wildcard rtl/macros/*.v) $(addprefix -v ,$(CELL_MODELS)) --top $(TOP) > $@.new 2>&1 \
 	    || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
