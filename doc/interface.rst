@@ -186,7 +186,8 @@ is acknowledged; it writes nothing and reads 0.
    =======  ===============  ====  ===========  ==================================================
    Address  Name             Type  Reset        Fields
    =======  ===============  ====  ===========  ==================================================
-   0x00     ``ID``           RO    0xDFE0_0N01  N is SPECULATED_TAPS in bits 11 to 8
+   0x00     ``ID``           RO    0xDFE0_0N01  N is SPECULATED_TAPS in bits 11 to 8, bits 7 to 0
+                                                are the revision, set by metal
    0x01     ``CONTROL``      RW    0x0000_0113  0 tap adaptation on, 1 level adaptation on,
                                                 7:4 tap step, 11:8 level step, in input LSB
    0x02     ``STATUS``       RO    0x0000_0000  0 CTLE set pending, 1 memory BIST holds the datapath
@@ -200,6 +201,11 @@ is acknowledged; it writes nothing and reads 0.
 
 Unused bits read 0. The coefficient formats are those of the specification,
 section 3.1.
+
+The revision in bits 7 to 0 of ``ID`` is 0x01. Each of its bits is driven by
+one of a pair of tie cells, a high and a low one, so that a later revision
+can be set by a change of the metal layers alone. The other bits of ``ID`` are
+fixed.
 
 4.1 Coefficient writes
 ----------------------
@@ -255,7 +261,8 @@ reset, the test reset ends four ``tap_tck`` edges after ``tap_trst_n`` rises
    =================  ======  =============  ============================================
    Instruction        Code    Data register  Content
    =================  ======  =============  ============================================
-   ``IDCODE``         0b0001  32 bits        0x1DFE_0001
+   ``IDCODE``         0b0001  32 bits        0x1DFE_0001, version in bits 31 to 28,
+                                             set by metal
    ``MBIST_CONTROL``  0b1000  1 bit          1 at Update-DR starts the memory BIST
    ``MBIST_STATUS``   0b1001  10 bits        0 done, 1 any fail, 9:2 fail of macro 7 to 0
    ``BYPASS``         0b1111  1 bit          0 captured
@@ -263,6 +270,10 @@ reset, the test reset ends four ``tap_tck`` edges after ``tap_trst_n`` rises
 
 Codes not listed select ``BYPASS``. Macros 0 to 2 are the input FIFO's, 3 to 7
 the output FIFO's.
+
+The version in bits 31 to 28 of the IDCODE is 1. Like the revision in ``ID``
+(section 4), each of its bits comes from a pair of tie cells and can be
+changed on the metal layers alone. The other bits of the IDCODE are fixed.
 
 The memory BIST runs March C- on all eight macros at once on ``clk``, and
 needs ``dig_clk`` running, because the input macros' write clock is handed
