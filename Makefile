@@ -57,6 +57,7 @@ views: $(MACRO_VIEWS)
 $(VIEW_DIR)/%.lib: flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	python3 flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
+-include eco/eco.mk
 -include flow/flow.mk
 -include checks/exceptions.mk
 -include flow/handoff.mk
