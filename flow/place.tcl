@@ -9,6 +9,19 @@ set from_stage 3_global_place
 source [file join [file dirname [info script]] setup.tcl]
 
 # ----------------------------------------------------------------------------
+# Revision fields
+# ----------------------------------------------------------------------------
+
+# Both tie cells of every revision bit stay as synthesized, the open one too,
+# since a metal change steps a bit by moving its net between the two.
+set revision_ties [get_cells -hierarchical -filter {ref_name =~ TIE*} *u_revision_*]
+if {[llength $revision_ties] != 24} {
+  error "place: expected 24 revision tie cells, found [llength $revision_ties]"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties -filter "direction == output"]]
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 

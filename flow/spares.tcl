@@ -59,7 +59,8 @@ lappend mix tielo TIELOx1 $tie_count
 # ----------------------------------------------------------------------------
 
 # Free spans of each row, {x_min x_max orient} by the row's y. Rows stop at
-# the keep-out and at the macros' halos, and blockages count as taken.
+# the keep-out and at the macros' halos, and blockages and fences count as
+# taken.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -69,8 +70,14 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set reserved {}
 foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
+  lappend reserved [$blockage getBBox]
+}
+foreach region [$block getRegions] {
+  lappend reserved {*}[$region getBoundaries]
+}
+foreach box $reserved {
   for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
     dict lappend taken [expr {$y - ($y - [[$block getCoreArea] yMin]) % $row_height}] \
       [list [$box xMin] [$box xMax]]
