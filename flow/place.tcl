@@ -21,6 +21,27 @@ if {[llength $revision_ties] != 24} {
 set_dont_touch $revision_ties
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties -filter "direction == output"]]
 
+# The open cell of each bit has no load, so global placement leaves it
+# wherever there is room, up to 110 um from its partner. It is put on its
+# partner's place here, and legalization sets it beside it, so that a step
+# is a short wire.
+set block [ord::get_db_block]
+set open_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*u_revision_\w+\.g_bit.*)\.u_(high|low)$} [$inst getName] -> bit side]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set output $iterm }
+  }
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+  set partner [$block findInst $bit.u_[expr {$side eq "high" ? "low" : "high"}]]
+  $inst setLocation {*}[$partner getLocation]
+  incr open_count
+}
+if {$open_count != 12} {
+  error "place: expected 12 open revision tie cells, found $open_count"
+}
+
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
