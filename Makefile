@@ -63,6 +63,7 @@ $(VIEW_DIR)/%.lib: flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.l
 -include checks/checks.mk
 -include checks/hold.mk
 -include flow/leakage.mk
+-include flow/metal_eco.mk
 
 # ============================================================================
 # Documents
