@@ -234,7 +234,10 @@ foreach {gate kind inputs loads} $metal_gates {
   }
   lappend taken $spare
 
-  # Connections
+  # Connections. Spares, their tie nets and the revision ties are dont_touch
+  # against repair, which also bars any change of their connections, so the
+  # mark is lifted for the edit and set again after it.
+  $spare setDoNotTouch 0
   set output [odb::dbNet_create $block $gate]
   [output_of $spare] connect $output
   mark $output
@@ -250,7 +253,10 @@ foreach {gate kind inputs loads} $metal_gates {
     if {$old eq $net} continue
     if {$old ne "NULL"} {
       mark $old
+      set kept [$old isDoNotTouch]
+      $old setDoNotTouch 0
       $iterm disconnect
+      $old setDoNotTouch $kept
     }
     $iterm connect $net
     mark $net
@@ -260,6 +266,7 @@ foreach {gate kind inputs loads} $metal_gates {
     $iterm disconnect
     $iterm connect $output
   }
+  $spare setDoNotTouch 1
   dict set gate_nets $gate $output
   dict set gate_places $gate [cell_place $spare]
   dict set gate_pins $gate [$spare getName]/[[[output_of $spare] getMTerm] getName]
@@ -284,6 +291,11 @@ foreach {from to} $metal_ties {
   # The cell that takes the bit may drive a net of its own with no load.
   set net [[output_of $from_inst] getNet]
   set lone [[output_of $to_inst] getNet]
+  foreach object [list $from_inst $to_inst $net $lone] {
+    if {$object ne "NULL"} {
+      $object setDoNotTouch 0
+    }
+  }
   if {$lone ne "NULL" && [$lone getITermCount] + [$lone getBTermCount] == 1 && [$lone getWire] eq "NULL"} {
     [output_of $to_inst] disconnect
     odb::dbNet_destroy $lone
@@ -294,6 +306,9 @@ foreach {from to} $metal_ties {
   }
   [output_of $from_inst] disconnect
   [output_of $to_inst] connect $net
+  foreach object [list $from_inst $to_inst $net] {
+    $object setDoNotTouch 1
+  }
   mark $net
   lappend moves [list [$net getName] $from $to]
 }
