@@ -8,7 +8,7 @@ ECO_SRC      = $(ECO_DIR)/src
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_NETLIST  = $(ECO_DIR)/syn/$(TOP).v
 
-.PHONY: eco-source eco-source-fault eco-synth eco-eqcheck
+.PHONY: eco-source eco-source-fault eco-synth eco-equivalence eco-equivalence-layout
 
 # ============================================================================
 # Patched copy
@@ -50,5 +50,19 @@ eco-synth: eco-source
 	    RTL_FILES="$$(find $(ECO_SRC)/rtl -name '*.sv' -not -path '*/macros/*' | LC_ALL=C sort | tr '\n' ' ')"
 
 # The reference is the copy of the patched RTL that synthesis read.
-eco-eqcheck: eco-synth
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_NETLIST)
+eco-equivalence: eco-synth
+	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_NETLIST)
+
+# The metal-only revision's layout, with its scan chains, against the
+# patched RTL, guided by the patched synthesis's hints
+METAL_ECO_NETLIST = $(ECO_DIR)/netlist/8_metal_eco.v
+
+$(METAL_ECO_NETLIST): $(METAL_ECO_DB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL_ASAP7_75t_R} %s\n' $(METAL_ECO_DB) $@ > $(@D)/write_netlist.tcl
+	$(PNR_RUN) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+	@test -s $@
+
+eco-equivalence-layout: eco-synth $(METAL_ECO_NETLIST)
+	$(MAKE) --no-print-directory equivalence NETLIST=$(METAL_ECO_NETLIST) EQ_STAGES=$(ECO_DIR)/syn/stages \
+	    EQ_RTL="$$(find $(ECO_SRC)/rtl -name '*.sv' -not -path '*/macros/*' | LC_ALL=C sort | tr '\n' ' ')"
