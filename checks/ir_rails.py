@@ -14,6 +14,8 @@ parser.add_argument("--after", required=True, help="folder of the ECO layout's N
 parser.add_argument("--supply", type=float, default=0.70)
 parser.add_argument("--scale", type=float, default=1.25, help="power of the specification's limit, over the workload's")
 parser.add_argument("--limit", type=float, default=3.0, help="drop in percent at the scaled power")
+parser.add_argument("--compare", choices=("below", "none"), default="below",
+                    help="below: the drop after the ECO must be lower than before it")
 args = parser.parse_args()
 
 RAILS = ("VDD", "VSS")
@@ -60,7 +62,7 @@ for rail in RAILS:
     scaled_pct = after_pct * args.scale
     print(f"{rail:4}  {before_pct:8.3f}  {after_pct:8.3f}  {1000.0 * after[0]:8.2f}  {scaled_pct:8.3f}"
           f"  {after[3]} ({after[1]:.1f}, {after[2]:.1f})")
-    if after_pct >= before_pct:
+    if args.compare == "below" and after_pct >= before_pct:
         print(f"FAIL  ir_rails  {rail} drops {after_pct:.3f}% after the ECO, not below {before_pct:.3f}% before it")
         failed = True
     if scaled_pct > args.limit:

@@ -39,3 +39,92 @@ check-release-defs-fault: $(RELEASE_DEFS)
 	  && ! grep -q "$(notdir $(ROUTED_DEF)): FAILED" $(RELEASE_DIR)/fault.log \
 	  || { echo "DEF check did not catch the changed record"; exit 1; }
 	@echo "DEF check caught the changed record"
+
+# ============================================================================
+# Own checks of the metal-only revision's layout
+# ============================================================================
+
+# The project's checks that the sign-off command does not make, run again on
+# the revision's layout, its views and its netlist, with the patched
+# testbench where a run needs one.
+METAL_ECO_HANDOFF = HANDOFF_DB=$(METAL_ECO_DB) HANDOFF_DEF=$(METAL_ECO_DEF) HANDOFF_LAYOUT=$(METAL_ECO_GDS) \
+                    HANDOFF_DIR=$(BUILD)/handoff_metal_eco HANDOFF_WORK=$(BUILD)/handoff_metal_eco_work
+METAL_ECO_BENCH   = $(ECO_SRC)/tb/dfe_model_pkg.sv $(ECO_SRC)/tb/dfe_engine_tb.sv
+METAL_ECO_LAYOUT  = $(CHECK_DIR)/metal_eco_layout
+METAL_ECO_IR      = $(BUILD)/signoff/dfe_engine_metal_eco/ir
+
+.PHONY: check-scan-metal-eco check-skew-metal-eco check-slvt-metal-eco check-hold-cells-metal-eco \
+        check-ir-rails-metal-eco check-ir-rails-metal-eco-fault handoff-metal-eco check-handoff-metal-eco \
+        check-mbist-metal-eco
+
+check-scan-metal-eco: $(METAL_ECO_DEF)
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(METAL_ECO_DEF) SCAN_DIR=$(CHECK_DIR)/scan_metal_eco
+
+check-skew-metal-eco: $(METAL_ECO_DEF)
+	@$(MAKE) --no-print-directory check-skew CHECKED_DEF=$(METAL_ECO_DEF) LAYOUT_CHECKS=$(METAL_ECO_LAYOUT)
+
+check-slvt-metal-eco: $(METAL_ECO_DEF)
+	@$(MAKE) --no-print-directory check-slvt CHECKED_DEF=$(METAL_ECO_DEF) LAYOUT_CHECKS=$(METAL_ECO_LAYOUT)
+
+check-hold-cells-metal-eco: $(METAL_ECO_DEF)
+	@$(MAKE) --no-print-directory check-hold-cells CHECKED_DEF=$(METAL_ECO_DEF) HOLD_DIR=$(METAL_ECO_LAYOUT)/hold
+
+# Each rail at 1.25 times the revision's workload power, from its own
+# sign-off run. The revision adds no strap, so its drop is not compared
+# with the drop ECO's.
+check-ir-rails-metal-eco:
+	@mkdir -p $(METAL_ECO_LAYOUT)
+	@$(IR_RAILS) --before $(IR_AFTER) --after $(METAL_ECO_IR) --compare none > $(METAL_ECO_LAYOUT)/ir_rails.log 2>&1; \
+	  status=$$?; cat $(METAL_ECO_LAYOUT)/ir_rails.log; \
+	  test $$status -eq 0 && grep -qx "IR RAILS PASS" $(METAL_ECO_LAYOUT)/ir_rails.log
+
+# The same check with a limit of 1% must fail on both rails.
+check-ir-rails-metal-eco-fault:
+	@mkdir -p $(METAL_ECO_LAYOUT)
+	@$(IR_RAILS) --before $(IR_AFTER) --after $(METAL_ECO_IR) --compare none --limit 1.0 \
+	  > $(METAL_ECO_LAYOUT)/ir_rails_fault.log 2>&1; status=$$?; grep -E "^(FAIL|IR RAILS)" $(METAL_ECO_LAYOUT)/ir_rails_fault.log; \
+	  test $$status -eq 1 && test "$$(grep -c '^FAIL  ir_rails .* over 1.0%' $(METAL_ECO_LAYOUT)/ir_rails_fault.log)" -eq 2 \
+	  || { echo "drop check did not catch the lowered limit"; exit 1; }
+	@echo "drop check caught the lowered limit"
+
+handoff-metal-eco: $(METAL_ECO_DB) $(METAL_ECO_GDS)
+	@$(MAKE) --no-print-directory handoff $(METAL_ECO_HANDOFF)
+
+check-handoff-metal-eco: $(METAL_ECO_DB) $(METAL_ECO_GDS)
+	@$(MAKE) --no-print-directory check-handoff $(METAL_ECO_HANDOFF) LAYOUT_CHECKS=$(METAL_ECO_LAYOUT)
+
+check-mbist-metal-eco: $(METAL_ECO_DB) $(METAL_ECO_GDS)
+	@$(MAKE) --no-print-directory check-mbist-final $(METAL_ECO_HANDOFF) GATE_DIR=$(BUILD)/gatesim_metal_eco \
+	  BENCH_FILES="$(METAL_ECO_BENCH)" MBIST_RUN=$(METAL_ECO_LAYOUT)/mbist
+
+# ============================================================================
+# Patched testbench on release 1.2
+# ============================================================================
+
+# The patched testbench, set by +revision=1 to expect release 1.2's
+# revision values, on release 1.2's final netlist: every old run must pass,
+# and the saturation run must fail, on the DROPS check.
+PREVIOUS_DIR = $(CHECK_DIR)/bench_release_1_2
+
+.PHONY: check-bench-release-1-2
+
+check-bench-release-1-2: $(GATE_NETLIST) $(MACRO_MODELS)
+	@$(MAKE) --no-print-directory eco-source > $(BUILD)/eco_source.log 2>&1 || { tail -5 $(BUILD)/eco_source.log; exit 1; }
+	@mkdir -p $(PREVIOUS_DIR)
+	@tests=$$(python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(ECO_DIR)/design.json'))['bench']['plusargs']))"); \
+	  test -n "$$tests" || { echo "no runs in $(ECO_DIR)/design.json"; exit 1; }; \
+	  failed=0; \
+	  for test in $$tests; do \
+	    $(MAKE) --no-print-directory gate-sim GATE_RUN=$(PREVIOUS_DIR)/$$test GATE_TEST=$$test \
+	      GATE_SOURCES="$(GATE_NETLIST) $(MACRO_MODELS) $(METAL_ECO_BENCH)" GATE_PLUSARGS=+revision=1 > /dev/null 2>&1; \
+	    log=$(PREVIOUS_DIR)/$$test/sim.log; status=$$(cat $(PREVIOUS_DIR)/$$test/sim.status 2>/dev/null); \
+	    seconds=$$(cat $(PREVIOUS_DIR)/$$test/sim.seconds 2>/dev/null); \
+	    if [ "$$test" = saturation ]; then \
+	      if [ "$$status" != 0 ] && grep -q "FAIL DROPS" $$log && grep -q "^BENCH FAIL" $$log && ! grep -qx "BENCH PASS" $$log; \
+	      then echo "fails as it must  $$test in $$seconds s"; grep -m 3 "FAIL" $$log; \
+	      else echo "FAIL  $$test did not fail on the DROPS check (exit $$status), log in $$log"; failed=1; fi; \
+	    else \
+	      if [ "$$status" = 0 ] && grep -qx "BENCH PASS" $$log; then echo "pass  $$test in $$seconds s"; \
+	      else echo "FAIL  $$test (exit $$status), log in $$log"; failed=1; fi; \
+	    fi; \
+	  done; test $$failed -eq 0
