@@ -27,7 +27,7 @@ hold-breakdown:
 	@test -s $(HOLD_SPEF) || { echo "no extraction in $(HOLD_SPEF)"; exit 1; }
 	@mkdir -p $(HOLD_DIR) $(dir $(HOLD_REPORT))
 	@rm -f $(HOLD_REPORT)
-	@DESIGN=$(TOP) SDC=$(PNR_SDC) SHIFT_SDC=$(SHIFT_SDC) CHECK_FLOW=flow HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) \
+	@SDC=$(PNR_SDC) SHIFT_SDC=$(SHIFT_SDC) CHECK_FLOW=flow HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) \
 	  HOLD_REPORT=$(HOLD_REPORT) timeout 600 $(PNR_RUN) checks/hold_breakdown.tcl > $(HOLD_LOG) 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q "^PASS  hold_breakdown" $(HOLD_LOG); then \

@@ -44,8 +44,6 @@ set db_file     [file normalize [need_file [need_env HOLD_DB]]]
 set spef_file   [need_file [need_env HOLD_SPEF]]
 need_file [need_env SDC]
 need_file [need_env SHIFT_SDC]
-need_env DESIGN
-set flow_dir    [need_env CHECK_FLOW]
 if {[file extension $db_file] ne ".odb"} {
   fail "HOLD_DB is no .odb file: $db_file"
 }
@@ -54,14 +52,25 @@ if {[file extension $db_file] ne ".odb"} {
 # Layout, corners and modes
 # ============================================================================
 
-# The flow's own setup reads the database as a stage, so its folder and
-# name stand in for the results folder and the previous stage.
-set ::env(PNR_RESULTS) [file dirname $db_file]
-set from_stage         [file rootname [file tail $db_file]]
-set analysis_corners   {slow fast}
+set analysis_corners {slow fast}
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+set_thread_count 4
+read_libraries $analysis_corners
+read_db $db_file
+
+# Both modes as the flow reads them once the tree stands. The functional
+# scenes keep the corner names.
 set ::clock_tree_built 1
-source [need_file [file join $flow_dir setup.tcl]]
-read_modes
+set_mode func
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach corner $analysis_corners {
+  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+}
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

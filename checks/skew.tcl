@@ -44,11 +44,12 @@ proc need_file {path} {
 # Design
 # ============================================================================
 
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+
 set corner [need_env SKEW_CORNER]
-if {![dict exists {slow SS typical TT fast FF} $corner]} {
+if {![dict exists $corner_tags $corner]} {
   fail "unknown corner $corner"
 }
-set tag [dict get {slow SS typical TT fast FF} $corner]
 if {[info exists ::env(SKEW_LIMIT_PS)] && $::env(SKEW_LIMIT_PS) ne ""} {
   set limit_ps $::env(SKEW_LIMIT_PS)
   if {![string is double -strict $limit_ps]} {
@@ -56,14 +57,8 @@ if {[info exists ::env(SKEW_LIMIT_PS)] && $::env(SKEW_LIMIT_PS) ne ""} {
   }
 }
 
-source [need_file [file join [need_env CHECK_FLOW] kit.tcl]]
-foreach lib [concat [string map [list _SS_ _${tag}_] $cell_libs] $macro_libs] {
-  read_liberty [need_file $lib]
-}
-read_lef [need_file $tech_lef]
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef [need_file $lef]
-}
+read_libraries $corner
+read_lefs
 read_def [need_file [need_env SKEW_DEF]]
 
 set ::clock_tree_built 1

@@ -43,11 +43,8 @@ if {[info exists ::env(SLVT_LIMIT_PCT)] && $::env(SLVT_LIMIT_PCT) ne ""} {
 # Layout
 # ============================================================================
 
-source [need_file [file join [need_env CHECK_FLOW] kit.tcl]]
-read_lef [need_file $tech_lef]
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef [need_file $lef]
-}
+source [file join [file dirname [file normalize [info script]]] libraries.tcl]
+read_lefs
 read_def [need_file [need_env SLVT_DEF]]
 
 # ============================================================================
