@@ -18,22 +18,29 @@ CHECK_DIR    = $(BUILD)/checks
 # Floorplan and scan targets
 # ============================================================================
 
-check-floorplan: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/3_global_place.odb
+# A layout named outside the layout folder is read as it stands, without
+# its stage as a prerequisite.
+FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+PLACED_DEF    ?= $(PNR_DIR)/3_global_place.def
+FLOORPLAN_DB   = $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(FLOORPLAN_DEF)))
+PLACED_DB      = $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(PLACED_DEF)))
+
+check-floorplan: $(FLOORPLAN_DB) $(PLACED_DB)
 	@mkdir -p $(CHECK_DIR)
-	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(PNR_DIR)/1_floorplan.def \
+	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) \
 	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DIR)/floorplan.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL|INFO)" $(CHECK_DIR)/floorplan.log; tail -5 $(CHECK_DIR)/floorplan.log; exit 1; }
 	@grep -E "^(PASS|FAIL|FLOORPLAN)" $(CHECK_DIR)/floorplan.log
-	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/3_global_place.def \
+	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(PLACED_DEF) \
 	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DIR)/placed.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL|INFO)" $(CHECK_DIR)/placed.log; tail -5 $(CHECK_DIR)/placed.log; exit 1; }
-	@grep -E "^(PASS|FAIL|INFO  chains|FLOORPLAN)" $(CHECK_DIR)/placed.log
+	@grep -E "^(PASS|FAIL|INFO  (chains|spares)|FLOORPLAN)" $(CHECK_DIR)/placed.log
 
 # The same check on a copy with one input macro turned and one digitizer pin
 # moved to the north edge must fail on exactly those two items.
-check-floorplan-fault: $(PNR_DIR)/3_global_place.odb
+check-floorplan-fault: $(PLACED_DB)
 	@mkdir -p $(CHECK_DIR)
-	python3 checks/damage_def.py $(PNR_DIR)/3_global_place.def $(CHECK_DIR)/damaged.def
+	python3 checks/damage_def.py $(PLACED_DEF) $(CHECK_DIR)/damaged.def
 	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(CHECK_DIR)/damaged.def \
 	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DIR)/damaged.log 2>&1; \
 	  status=$$?; grep -E "^FAIL" $(CHECK_DIR)/damaged.log; \

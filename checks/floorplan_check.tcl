@@ -263,6 +263,10 @@ proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_buffer {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -376,6 +380,7 @@ if {$stage eq "placed"} {
   set chained 0
   set longest 0
   set chain_faults {}
+  set chained_spares {}
   set sync_first_ends {}
   array set domain_chains {}
   array set domain_flops {}
@@ -386,7 +391,12 @@ if {$stage eq "placed"} {
     incr chains
     lassign [trace_chain $bterm] flops end
     set length [llength $flops]
-    incr chained $length
+    set spares [lmap flop $flops { if {![is_spare $flop]} continue; $flop getName }]
+    foreach name $spares {
+      lappend chained_spares "$name on [$bterm getName]"
+    }
+    set functional [expr {$length - [llength $spares]}]
+    incr chained $functional
     set longest [expr {max($longest, $length)}]
     set roots {}
     foreach flop $flops {
@@ -399,7 +409,7 @@ if {$stage eq "placed"} {
       lappend chain_faults "[$bterm getName]: $length flops, ends $end, clocks $roots"
     } else {
       incr domain_chains($roots)
-      incr domain_flops($roots) $length
+      incr domain_flops($roots) $functional
     }
     if {$length > 0 && [string match $sync_first_pattern [[lindex $flops end] getName]]} {
       lappend sync_first_ends [$bterm getName]
@@ -407,8 +417,12 @@ if {$stage eq "placed"} {
   }
 
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {![is_scan_flop $inst]} continue
+    if {[is_spare $inst]} {
+      incr spare_flops
+    } else {
       incr scan_flops
     }
   }
@@ -427,6 +441,14 @@ if {$stage eq "placed"} {
     "$chains chains, longest $longest (planned $chain_planned, limit $chain_limit), $chained of $scan_flops scan flops chained; faults: [expr {$faults eq {} ? {none} : $faults}]"
   verdict chain_ends [expr {[llength $sync_first_ends] == 0}] \
     "chains ending on a synchronizer's first stage: [expr {$sync_first_ends eq {} ? {none} : $sync_first_ends}]"
+
+  # Spare flops stay off the chains, so that an ECO can take them.
+  if {[llength $chained_spares]} {
+    verdict spares 0 "[llength [lsort -unique [lmap item $chained_spares { lindex $item 0 }]]] of $spare_flops\
+      spare scan flops on a chain: [join [lrange $chained_spares 0 4] {, }]"
+  } else {
+    puts "INFO  spares  $spare_flops spare scan flops, none on a chain"
+  }
 }
 
 # ============================================================================

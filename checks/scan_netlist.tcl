@@ -93,8 +93,9 @@ proc source_port {net} {
 
 # Walks back from a scan output port to the scan input that feeds it.
 # Returns {scan_in_port flops inversions first_flop last_flop} or an error.
-proc trace_chain {bterm} {
-  global on_chain
+# A spare flop on the way is passed and listed with its chain.
+proc trace_chain {bterm index} {
+  global on_chain chained_spares
   set net [$bterm getNet]
   set flops 0
   set inversions 0
@@ -129,6 +130,9 @@ proc trace_chain {bterm} {
       incr flops
       incr inversions
       dict incr on_chain $name
+      if {[string match spare_* $name]} {
+        lappend chained_spares [list $index $name]
+      }
       if {$last eq ""} {
         set last $name
       }
@@ -182,10 +186,11 @@ if {[llength $outputs] == 0} {
 }
 
 set on_chain {}
+set chained_spares {}
 set table [open [need_env SCAN_CHAINS] w]
 foreach item [lsort -integer -index 0 $outputs] {
   lassign $item index bterm
-  if {[catch {trace_chain $bterm} result]} {
+  if {[catch {trace_chain $bterm $index} result]} {
     puts $table "broken $index {$result}"
   } else {
     lassign $result port flops inversions first last
@@ -194,11 +199,16 @@ foreach item [lsort -integer -index 0 $outputs] {
   }
 }
 
-# Every scan flop must sit on exactly one chain
+# Every scan flop must sit on exactly one chain, and no spare on any
 set scan_flops 0
+set spare_flops 0
 set unchained {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   incr scan_flops
   set count [expr {[dict exists $on_chain [$inst getName]] ? [dict get $on_chain [$inst getName]] : 0}]
   if {$count != 1} {
@@ -209,5 +219,9 @@ puts $table "flops $scan_flops [llength $unchained]"
 foreach item [lrange $unchained 0 9] {
   puts $table "unchained [lindex $item 0] [lindex $item 1]"
 }
+puts $table "spares $spare_flops [llength $chained_spares]"
+foreach item $chained_spares {
+  puts $table "spare [lindex $item 0] [lindex $item 1]"
+}
 close $table
-puts "traced [llength $outputs] scan outputs over $scan_flops scan flops"
+puts "traced [llength $outputs] scan outputs over $scan_flops scan flops and $spare_flops spare scan flops"

@@ -50,6 +50,7 @@ def need_file(path):
 def read_chains(path):
     chains = {}
     flops = None
+    spares = None
     for number, line in enumerate(need_file(path).read_text().splitlines(), 1):
         fields = line.split(maxsplit=2)
         if fields and fields[0] == "chain":
@@ -66,11 +67,21 @@ def read_chains(path):
         elif fields and fields[0] == "unchained" and flops is not None and len(line.split()) == 3:
             count, name = line.split()[1:]
             flops["names"].append(f"{name} on {count} chains")
+        elif fields and fields[0] == "spares" and len(line.split()) == 3:
+            total, links = map(int, line.split()[1:])
+            spares = {"total": total, "links": links, "chained": {}}
+        elif fields and fields[0] == "spare" and spares is not None and len(line.split()) == 3:
+            index, name = line.split()[1:]
+            spares["chained"].setdefault(int(index), []).append(name)
         else:
             fail(f"{path}:{number}: unreadable line: {line}")
     if flops is None:
         fail(f"{path} has no scan flop count")
-    return chains, flops
+    if spares is None:
+        fail(f"{path} has no spare scan flop count")
+    if sum(len(names) for names in spares["chained"].values()) != spares["links"]:
+        fail(f"{path} lists {spares['links']} spare scan flops on chains, but not each with its chain")
+    return chains, flops, spares
 
 
 # ============================================================================
@@ -230,7 +241,7 @@ def prepare(arguments):
     models += [need_file(ROOT / name) for name in MACRO_MODELS]
 
     netlist, renamed = write_netlist(layout, out_dir)
-    chains, _ = read_chains(out_dir / "chains.txt")
+    chains, _, _ = read_chains(out_dir / "chains.txt")
     inputs = port_width(netlist, "input", "scan_in")
     outputs = port_width(netlist, "output", "scan_out")
     if inputs != outputs or sorted(chains) != list(range(outputs)):
@@ -295,7 +306,7 @@ def matches(output, inputs, cycles):
 # same folder.
 def judge(arguments):
     out_dir = Path(arguments.out)
-    chains, flops = read_chains(out_dir / "chains.txt")
+    chains, flops, spares = read_chains(out_dir / "chains.txt")
     cycles = int(need_file(out_dir / "cycles").read_text())
     status = need_file(out_dir / "sim.status").read_text().strip()
     if status != "0":
@@ -322,7 +333,10 @@ def judge(arguments):
         unknown = sum(bit not in "01" for bit in outputs[index][chain["flops"]:])
         traced = (f"scan_in[{chain['in']}] {chain['flops']:3d} flops "
                   f"{'inverted' if chain['parity'] else 'true'}")
-        if unknown:
+        held = spares["chained"].get(index)
+        if held:
+            verdict, detail = "FAIL", f"holds spare flop {', '.join(held)}; traced {traced}, {seen}"
+        elif unknown:
             verdict, detail = "FAIL", f"{unknown} X or Z bits after the chain filled"
         elif not found:
             verdict, detail = "FAIL", "no delay of any scan input matches"
@@ -344,8 +358,18 @@ def judge(arguments):
     else:
         print(f"PASS  flops  all {flops['total']} scan flops on one chain each")
 
-    if failures or flops["unchained"]:
-        print(f"SCAN SHIFT FAIL: {failures} of {len(chains)} chains, {flops['unchained']} scan flops off the chains")
+    # Spare flops stay off the chains, so that an ECO can take them.
+    chained = sorted({name for names in spares["chained"].values() for name in names})
+    if chained:
+        places = [f"{name} on scan_out[{index}]"
+                  for index, names in sorted(spares["chained"].items()) for name in names]
+        print(f"FAIL  spares  {len(chained)} of {spares['total']} spare scan flops on a chain: {', '.join(places)}")
+    else:
+        print(f"INFO  spares  {spares['total']} spare scan flops, none on a chain")
+
+    if failures or flops["unchained"] or chained:
+        print(f"SCAN SHIFT FAIL: {failures} of {len(chains)} chains, {flops['unchained']} scan flops off the chains, "
+              f"{len(chained)} spare scan flops on them")
         sys.exit(1)
     print(f"SCAN SHIFT PASS: {len(chains)} chains, {shifted} flops, {cycles} cycles")
 
