@@ -12,7 +12,8 @@ OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
 CHECK_DIR    = $(BUILD)/checks
 
-.PHONY: check-floorplan check-floorplan-fault check-model signoff-function signoff-early ci check-scan-placed
+.PHONY: check-floorplan check-floorplan-fault check-floorplan-spare-fault check-model signoff-function \
+        signoff-early ci check-scan-placed
 
 # ============================================================================
 # Floorplan and scan targets
@@ -49,6 +50,26 @@ check-floorplan-fault: $(PLACED_DB)
 	    && test "$$(grep -c '^FAIL' $(CHECK_DIR)/damaged.log)" -eq 2 \
 	  || { echo "floorplan check did not catch the damaged layout"; exit 1; }
 	@echo "floorplan check caught the damaged layout"
+
+# A copy of a layout with spare cells, with the first spare flop spliced
+# into a chain, must fail on that spare alone.
+FLOORPLAN_SPARE_DIR = $(CHECK_DIR)/floorplan_spare_fault
+
+check-floorplan-spare-fault: $(PLACED_DB)
+	@mkdir -p $(FLOORPLAN_SPARE_DIR)
+	python3 checks/scan_damage.py --chain-spare $(PLACED_DEF) $(FLOORPLAN_SPARE_DIR)/damaged.def \
+	  > $(FLOORPLAN_SPARE_DIR)/damage.log
+	@cat $(FLOORPLAN_SPARE_DIR)/damage.log
+	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(FLOORPLAN_SPARE_DIR)/damaged.def \
+	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(FLOORPLAN_SPARE_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E "^FAIL" $(FLOORPLAN_SPARE_DIR)/check.log; \
+	  spare=$$(sed -n 's/^scan_damage: spare \([^ ]*\) chained .*/\1/p' $(FLOORPLAN_SPARE_DIR)/damage.log); \
+	  test -n "$$spare" && test $$status -eq 1 \
+	    && grep -q "^FAIL  spares  1 of [0-9]* spare scan flops on a chain: $$spare on scan_in" \
+	      $(FLOORPLAN_SPARE_DIR)/check.log \
+	    && test "$$(grep -c '^FAIL' $(FLOORPLAN_SPARE_DIR)/check.log)" -eq 1 \
+	  || { echo "floorplan check did not catch the chained spare flop"; exit 1; }
+	@echo "floorplan check caught the chained spare flop"
 
 # ============================================================================
 # Model
@@ -103,7 +124,7 @@ SCAN_DIR     = $(CHECK_DIR)/scan
 RESET_X_RTL ?= $(RTL_FILES)
 RESET_X_DIR  = $(CHECK_DIR)/reset_x
 
-.PHONY: check-scan check-scan-fault check-reset-x check-reset-x-fault
+.PHONY: check-scan check-scan-fault check-scan-spare-fault check-reset-x check-reset-x-fault
 
 check-scan:
 	$(CHECK_ENV) OPENROAD=$(OPENROAD) python3 checks/scan_shift.py prepare --def $(SCAN_DEF) --out $(SCAN_DIR)
@@ -121,6 +142,27 @@ check-scan-fault:
 	    && grep -q "^SCAN SHIFT FAIL" $(CHECK_DIR)/scan_fault/check.log \
 	  || { echo "scan check did not catch the moved scan input"; exit 1; }
 	@echo "scan check caught the moved scan input"
+
+# A copy of a layout with spare cells, with the first spare flop spliced
+# into a chain, must fail on that spare alone: on its chain, which also
+# stops shifting at the spare's tied scan enable, and on the spare count.
+SCAN_SPARE_DIR = $(CHECK_DIR)/scan_spare_fault
+
+check-scan-spare-fault:
+	@mkdir -p $(SCAN_SPARE_DIR)
+	python3 checks/scan_damage.py --chain-spare $(SCAN_DEF) $(SCAN_SPARE_DIR)/damaged.def > $(SCAN_SPARE_DIR)/damage.log
+	@cat $(SCAN_SPARE_DIR)/damage.log
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(SCAN_SPARE_DIR)/damaged.def \
+	  SCAN_DIR=$(SCAN_SPARE_DIR)/run > $(SCAN_SPARE_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|SCAN SHIFT)" $(SCAN_SPARE_DIR)/check.log; \
+	  spare=$$(sed -n 's/^scan_damage: spare \([^ ]*\) chained .*/\1/p' $(SCAN_SPARE_DIR)/damage.log); \
+	  chain=$$(sed -n "s/^FAIL  spares  1 of [0-9]* .*: $$spare on scan_out\[\([0-9]*\)\]$$/\1/p" $(SCAN_SPARE_DIR)/check.log); \
+	  test -n "$$spare" && test -n "$$chain" && test $$status -ne 0 \
+	    && grep -q "^FAIL  chain *$$chain  scan_out\[$$chain\]  holds spare flop $$spare;" $(SCAN_SPARE_DIR)/check.log \
+	    && test "$$(grep -c '^FAIL' $(SCAN_SPARE_DIR)/check.log)" -eq 2 \
+	    && grep -q "^SCAN SHIFT FAIL" $(SCAN_SPARE_DIR)/check.log \
+	  || { echo "scan check did not catch the chained spare flop"; exit 1; }
+	@echo "scan check caught the chained spare flop"
 
 check-reset-x:
 	@$(MAKE) --no-print-directory reset-x-sim RESET_X_DIR=$(RESET_X_DIR)
