@@ -205,6 +205,9 @@ proc cell_class {inst} {
   if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
     return fill
   }
+  if {[string match spare_* [$inst getName]]} {
+    return spare
+  }
   set name [leaf [$inst getName]]
   if {[regexp {^hold\d+$} $name]} {
     return hold
@@ -231,11 +234,16 @@ proc cell_class {inst} {
 set hold_cells {}
 set counts {}
 set added_area {}
+set spare_holds 0
 foreach inst [$block getInsts] {
   set class [cell_class $inst]
   dict incr counts $class
   if {$class eq "hold"} {
     lappend hold_cells $inst
+  } elseif {$class eq "spare"} {
+    if {[regexp {^HB\d} [[$inst getMaster] getName]]} {
+      incr spare_holds
+    }
   } elseif {[string match added:* $class]} {
     dict set added_area $class [expr {[value_or $added_area $class 0.0] + [area [$inst getMaster]]}]
   }
@@ -487,6 +495,7 @@ say "  layout       $db_file"
 say "  wires        $spef_file, read for each scene"
 say "  scenes       [join [dict values $scenes] {, }]"
 say "  hold cells   $hold_count, serving [dict size $endpoint_info] endpoints"
+say "  spare cells  [value_or $counts spare 0], $spare_holds of them hold buffers, left out of every table"
 say ""
 
 # ----------------------------------------------------------------------------
@@ -808,6 +817,7 @@ set scan_holds {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
   if {$si eq "NULL" || [$si getNet] eq "NULL" || [master_kind [$inst getMaster]] ne "sequential"} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [scan_source [$si getNet]] kind source holds
   dict incr sources $kind
   foreach hold $holds {
@@ -980,8 +990,10 @@ say [format "   %-34s %8d" "clock tree cells" $clock_count]
 say [format "   %-34s %8d" "other added cells (table 6)" $total]
 rule
 say [format "   %-34s %8d" total $placed]
-say "   not counted: [value_or $counts fill 0] fill, tap and end cap cells, [value_or $counts macro 0] macros"
-if {$placed + [value_or $counts fill 0] + [value_or $counts macro 0] != [llength [$block getInsts]]} {
+say "   not counted: [value_or $counts spare 0] spare cells, [value_or $counts fill 0] fill, tap and end cap cells,\
+  [value_or $counts macro 0] macros"
+if {$placed + [value_or $counts spare 0] + [value_or $counts fill 0] + [value_or $counts macro 0]
+    != [llength [$block getInsts]]} {
   fail "table 6b: the classes do not add up to the [llength [$block getInsts]] instances"
 }
 say ""

@@ -10,6 +10,8 @@ import sys
 STANDARD = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)|ENDCAP")
 HOLD = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_")
+HOLD_BUFFER = re.compile(r"^HB\d")
 CLOCK = re.compile(r"^(clkbuf_|clkload|macro_clock_buffer_)|^[a-z_]+_root\d*$")
 GENERATED = re.compile(r"^([A-Za-z_]+)\d+$")
 COPY = re.compile(r"^(.+)_\d+$")
@@ -95,6 +97,8 @@ def classify(components):
             kind = "physical"
         elif not STANDARD.search(master):
             kind = "macro"
+        elif SPARE.match(name):
+            kind = "spare hold" if HOLD_BUFFER.match(master) else "spare"
         else:
             kind = standard_class(name, master, attributes, names)
             if kind.startswith("added:"):
@@ -141,6 +145,8 @@ def main():
 
     hold = counts.get("hold", 0)
     standard = sum(counts.get(kind, 0) for kind in ("netlist", "hold", "clock", "added"))
+    spare_holds = counts.get("spare hold", 0)
+    spares = counts.get("spare", 0) + spare_holds
     rows = [
         ("netlist cells (names kept)", counts.get("netlist", 0)),
         ("hold cells", hold),
@@ -154,6 +160,7 @@ def main():
         print(f"   {label:<30} {count:>8}")
     print("   " + "-" * 39)
     print(f"   {'placed standard cells':<30} {standard:>8}")
+    print(f"   {'spare cells':<30} {spares:>8}   not counted")
     print(f"   {'fill, tap and end cap cells':<30} {counts.get('physical', 0):>8}   not counted")
     print(f"   {'macros':<30} {counts.get('macro', 0):>8}   not counted")
     if unplaced:
@@ -162,6 +169,9 @@ def main():
         order = [name for name, pattern in ADDED]
         names = sorted(added, key=lambda name: (order.index(name) if name in order else len(order), name))
         print("   repair and scan cells: " + ", ".join(f"{name} {added[name]}" for name in names))
+
+    print(f"INFO  spares  {spares} spare cells (spare_*), {spare_holds} of them hold buffers, "
+          "none counted as hold cells")
 
     if hold == 0:
         print(f"FAIL  hold_cells  no hold cell (hold<N>) in {args.def_file}, so it is no layout after hold repair")
