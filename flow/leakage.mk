@@ -17,7 +17,8 @@ leakage: $(LEAKAGE_DEF)
 	@LEAKAGE_DEF=$(LEAKAGE_DEF) LEAKAGE_CORNER=$(LEAKAGE_CORNER) \
 	  timeout 1200 $(OPENROAD) -no_splash -exit flow/leakage.tcl > $(LEAKAGE_LOG) 2>&1; status=$$?; \
 	  grep -E "^(leakage|FAIL)" $(LEAKAGE_LOG); \
-	  if [ $$status -ne 0 ] || ! grep -q "^leakage_[a-z]*_mw " $(LEAKAGE_LOG); then \
+	  if [ $$status -ne 0 ] || ! grep -q "^leakage_[a-z]*_mw " $(LEAKAGE_LOG) \
+	    || ! grep -q "^leakage_[a-z]*_without_spares_mw " $(LEAKAGE_LOG); then \
 	    echo "leakage failed (exit $$status), log in $(LEAKAGE_LOG)"; exit 1; fi
 
 leakage-routed:

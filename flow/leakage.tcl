@@ -151,10 +151,11 @@ foreach group {Sequential Combinational Macro Total} {
   }
 }
 
-# Each instance's share, by the flavour in its cell name
+# Each instance's share, by the flavour in its cell name. Spare cells
+# (spare_*) have a share of their own.
 set flavours {R RVT L LVT SL SLVT}
-set sums {RVT 0.0 LVT 0.0 SLVT 0.0 macros 0.0}
-set counts {RVT 0 LVT 0 SLVT 0 macros 0}
+set sums {RVT 0.0 LVT 0.0 SLVT 0.0 macros 0.0 spares 0.0}
+set counts {RVT 0 LVT 0 SLVT 0 macros 0 spares 0}
 set scene [sta::cmd_scene]
 foreach cell [get_cells *] {
   set ref [get_property $cell ref_name]
@@ -163,6 +164,8 @@ foreach cell [get_cells *] {
   }
   if {[string match fakeregfile_* $ref]} {
     set kind macros
+  } elseif {[string match spare_* [get_full_name $cell]]} {
+    set kind spares
   } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $ref -> suffix]} {
     set kind [dict get $flavours $suffix]
   } else {
@@ -178,7 +181,10 @@ foreach cell [get_cells *] {
 }
 
 set total [dict get $groups Total]
-set summed [expr {[dict get $sums RVT] + [dict get $sums LVT] + [dict get $sums SLVT] + [dict get $sums macros]}]
+set summed 0.0
+dict for {kind sum} $sums {
+  set summed [expr {$summed + $sum}]
+}
 if {$total <= 0.0} {
   fail "the total leakage is zero"
 }
@@ -194,8 +200,9 @@ if {abs([dict get $sums macros] - [dict get $groups Macro]) > 0.001 * $total} {
 # ============================================================================
 
 set cells [expr {$total - [dict get $sums macros]}]
+set without_spares [expr {$total - [dict get $sums spares]}]
 puts [format "leakage  %d instances with a Liberty cell, %d fill, tap and end cap instances without" \
-        [expr {[dict get $counts RVT] + [dict get $counts LVT] + [dict get $counts SLVT] + [dict get $counts macros]}] $physical]
+        [tcl::mathop::+ {*}[dict values $counts]] $physical]
 puts [format "leakage  %-15s %7s %9s %7s" group cells mW share]
 foreach kind {RVT LVT SLVT} {
   puts [format "leakage  %-15s %7d %9s %6.1f%%" $kind [dict get $counts $kind] [mw [dict get $sums $kind]] \
@@ -203,9 +210,14 @@ foreach kind {RVT LVT SLVT} {
 }
 puts [format "leakage  %-15s %7d %9s %6.1f%%  estimate, typical view" "register files" [dict get $counts macros] \
         [mw [dict get $sums macros]] [expr {100.0 * [dict get $sums macros] / $total}]]
+set spares [dict get $sums spares]
+puts [format "leakage  %-15s %7d %9s %6.1f%%  %.3f uW" "spare cells" [dict get $counts spares] [mw $spares] \
+        [expr {100.0 * $spares / $total}] [expr {$spares * 1e6}]]
 puts [format "leakage  %-15s %7s %9s %6.1f%%" "standard cells" "" [mw $cells] [expr {100.0 * $cells / $total}]]
 puts [format "leakage  %-15s %7s %9s" total "" [mw $total]]
+puts [format "leakage  %-15s %7s %9s" "without spares" "" [mw $without_spares]]
 puts [format "leakage  %-15s %7s %9s" "four copies" "" [mw [expr {4 * $total}]]]
 puts "leakage  report_power groups: sequential [mw [dict get $groups Sequential]] mW,\
   combinational [mw [dict get $groups Combinational]] mW, macro [mw [dict get $groups Macro]] mW"
 puts "leakage_[string tolower $tag]_mw [mw $total]"
+puts "leakage_[string tolower $tag]_without_spares_mw [mw $without_spares]"
