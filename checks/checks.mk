@@ -53,11 +53,13 @@ check-floorplan-fault: $(PLACED_DB)
 
 # A copy of a layout with spare cells, with the first spare flop spliced
 # into a chain, must fail on that spare alone.
+# The spares stand from placement on, so the copy is of the placed layout.
 FLOORPLAN_SPARE_DIR = $(CHECK_DIR)/floorplan_spare_fault
+FLOORPLAN_SPARE_DEF ?= $(PNR_DIR)/4_place.def
 
-check-floorplan-spare-fault: $(PLACED_DB)
+check-floorplan-spare-fault: $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(FLOORPLAN_SPARE_DEF)))
 	@mkdir -p $(FLOORPLAN_SPARE_DIR)
-	python3 checks/scan_damage.py --chain-spare $(PLACED_DEF) $(FLOORPLAN_SPARE_DIR)/damaged.def \
+	python3 checks/scan_damage.py --chain-spare $(FLOORPLAN_SPARE_DEF) $(FLOORPLAN_SPARE_DIR)/damaged.def \
 	  > $(FLOORPLAN_SPARE_DIR)/damage.log
 	@cat $(FLOORPLAN_SPARE_DIR)/damage.log
 	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(FLOORPLAN_SPARE_DIR)/damaged.def \
@@ -220,8 +222,9 @@ check-ir-rails-fault:
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CONFIGS ?= dfe_engine dfe_engine_ir_eco
 SIGNOFF_FLAGS   ?=
-SIGNOFF_STEPS   ?= check-floorplan check-reset-x check-scan-routed check-scan-final check-skew-routed check-skew \
-                   check-skew-fault check-slvt-routed check-slvt check-ir-rails check-ir-rails-fault check-hold-cells-routed \
+SIGNOFF_STEPS   ?= check-floorplan check-floorplan-spare-fault check-reset-x check-scan-routed check-scan-final \
+                   check-scan-spare-fault check-spares-fault check-skew-routed check-skew check-skew-fault \
+                   check-slvt-routed check-slvt check-ir-rails check-ir-rails-fault check-hold-cells-routed \
                    check-hold-cells-fault hold-breakdown leakage leakage-routed handoff check-handoff check-handoff-fault \
                    check-mbist-final check-mbist-final-fault check-mbist-final-fault-x stimulus
 
