@@ -22,3 +22,15 @@ start  = "build/pnr/7_ir_eco.def"
 keep   = ["base_layers", "pins", "outline", "ports"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "a metal-only revision keeps the base layers and the masks of M6 and above"
+
+# ============================================================================
+# Targets of the revision
+# ============================================================================
+
+# Only the nets whose pins the patch changes are routed again: the outputs
+# of the 16 spare gates, the 32 count bits and 3 hold terms that feed them,
+# the 13 spare tie nets that lose a pin, and the 4 revision bits. The own
+# check (make check-metal-eco) compares the two sets net by net.
+[[goal]]
+figure = "nets_rerouted"
+max    = 68
