@@ -208,3 +208,25 @@ check-mbist-final-fault-x: $(GATE_NETLIST)
 	    && ! grep -q "memory BIST done, status" $$log \
 	  || { echo "memory BIST check did not catch the tied write enable"; exit 1; }
 	@echo "memory BIST check caught the tied write enable"
+
+# ============================================================================
+# SPEF annotation
+# ============================================================================
+
+# How many drivers the slow SPEF leaves unannotated, read with the hand-off
+# netlist in sta and with the final DEF in openroad. A report for the
+# integration notes, not a check.
+SPEF_DIR = $(HANDOFF_WORK)/spef_annotation
+STA     ?= sta
+
+.PHONY: spef-annotation
+
+spef-annotation: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_DEF)
+	@mkdir -p $(SPEF_DIR)
+	@SPEF_FLOW=flow SPEF_READER=netlist SPEF_NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF_TOP=$(TOP) SPEF_WORK=$(SPEF_DIR) \
+	  SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_slow.spef timeout 900 $(STA) -no_splash -exit flow/spef_annotation.tcl \
+	  > $(SPEF_DIR)/netlist.log 2>&1 || { tail -5 $(SPEF_DIR)/netlist.log; exit 1; }
+	@SPEF_FLOW=flow SPEF_READER=layout SPEF_DEF=$(HANDOFF_DEF) SPEF_WORK=$(SPEF_DIR) \
+	  SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_slow.spef timeout 900 $(OPENROAD) -no_splash -exit flow/spef_annotation.tcl \
+	  > $(SPEF_DIR)/layout.log 2>&1 || { tail -5 $(SPEF_DIR)/layout.log; exit 1; }
+	@grep -h "^spef:" $(SPEF_DIR)/netlist.log $(SPEF_DIR)/layout.log
