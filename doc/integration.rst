@@ -548,11 +548,14 @@ The views have the limits listed below.
                                            them (the scan inputs into the ``dig_clk``, ``reg_clk`` and
                                            ``tap_tck`` chains) are checked more tightly than at sign-off.
    hierarchical names in the SPEF          The SPEF names nets as the hand-off netlist does. OpenSTA 3.1.0,
-                                           reading the netlist and the slow SPEF of run 10's views, leaves
-                                           89 drivers unannotated, all unloaded adder outputs. OpenROAD,
-                                           reading the final DEF with the same SPEF, leaves 63,071 drivers
-                                           unannotated. The chip must read the SPEF with the netlist, and
-                                           its reader must be seen to annotate it.
+                                           reading the netlist and the slow SPEF of release 1.2's views
+                                           (``make spef-annotation``, build B of run 17), leaves 1,771
+                                           drivers unannotated, every one of them unloaded: the open
+                                           outputs of the spares and some adder outputs. OpenROAD,
+                                           reading the final DEF with the same SPEF, leaves 63,151
+                                           drivers unannotated, 61,380 of them loaded, and 7,203 in part.
+                                           The chip must read the SPEF with the netlist, and its reader
+                                           must be seen to annotate it.
    escaped names in the activity           The layout tool's SAIF reader takes little more than the ports
                                            from ``dfe_engine_workload.saif`` (`dfe_engine power-virus
                                            stimulus`, section 4), so the power tool of the chip must be
