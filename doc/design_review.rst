@@ -4,7 +4,10 @@ dfe_engine design review table
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it, and a second set of cases was later worked
-through the plan by reading alone. Each finding below gives the failing case,
+through the plan by reading alone. The plan for release 1.2's spare cells
+and revision fields, and for release 1.2.1's metal-only change, was reviewed
+the same way against the design as signed off in release 1.1 (findings 15
+to 21). Each finding below gives the failing case,
 its severity, the fix in the specification, and the bench run or flow run
 that covers it. A finding stays open until that run exists and passes; the
 status column says where each one stands.
@@ -109,6 +112,48 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - The set is one 32-bit register, so one write supplies it whole.
      - coefficients
      - passes
+   * - 15
+     - The one ``dig_clk`` drop counter feeds both DROPS bits 15:0 and the state word's bits 63:48, so a count saturated at its source also stops the state word's field, and "nothing else changes" cannot hold.
+     - serious
+     - The change request states that the state word's input drop field is the same count and stops with it. The patch brings the model and the interface's state-word table along. The count saturates in ``dig_clk`` with its hold term forced at 0xFFFF, so the Gray-coded crossing still changes one bit at a time.
+     - saturation (patched testbench)
+     - passes on the patched RTL and on the revision's netlist (run 18)
+   * - 16
+     - The scan checks count every scan flop that is not on one chain, and the floorplan check wants chained flops equal to scan flops, so the 41 spare flops off the chains fail them.
+     - serious
+     - The checks leave spares out by their name prefix, report them on a line of their own, and fail if a spare is on a chain or a functional flop is off one.
+     - check-scan on the placed, routed, final and revision layouts; check-scan-spare-fault and check-floorplan-spare-fault
+     - passes (run 17)
+   * - 17
+     - A dont_touch spare flop stops the tree builder (ODB-0370), so make stops at the tree stage.
+     - serious
+     - Only the spare gates, tie cells and hold buffers are dont_touch from placement on. Spare flops hang on their domain's clock port before the tree, become sinks on its leaves, and are made dont_touch once the trees are built and repaired (specification, section 13.4).
+     - clean build through the trees and routing; check-spares-fault
+     - passes (run 17)
+   * - 18
+     - Every run checks the ID register at start, so a patched testbench that expects 0x02 fails on release 1.2 at start-up, and a saturation run that never passes 0xFFFF would also seem to fail there.
+     - serious
+     - The expected revision is a plusarg (``+revision=1`` or 2), so on release 1.2's netlist every old run passes and only the saturation run fails, on the DROPS check.
+     - check-bench-release-1-2
+     - passes: 11 old runs pass, saturation fails on DROPS (run 18)
+   * - 19
+     - The ECO's frozen check compares the revision with whatever its checkout rebuilt, so a drift in that rebuild would not show, and the metal masks would no longer fit the released base layers.
+     - moderate
+     - The revision's release run compares the SHA-256 of the rebuilt routed and final DEFs with those recorded at release 1.2 (``runs/release_1_2.sha256``).
+     - check-release-defs and its fault
+     - the check and its fault pass on release 1.2's build; the revision's own release run was not made (run 19)
+   * - 20
+     - The sign-off command has no SLVT figure, its skew is not the core skew with the write pins, and its drop is at workload power, not 1.25 times, so some targets of the revision are the project's own.
+     - minor
+     - The revision's steps run the skew, SLVT, drop-per-rail, hold-cell, scan and BIST checks on its layout too.
+     - check-skew-metal-eco, check-slvt-metal-eco, check-ir-rails-metal-eco, check-hold-cells-metal-eco, check-scan-metal-eco, check-mbist-metal-eco
+     - passes (run 18)
+   * - 21
+     - Passing 0xFFFF on both counts one after the other takes about 135,000 cycles, several times the workload run, and gate-level runs and mutants repeat it.
+     - minor
+     - Both counts pass 0xFFFF in one run of 66,290 core cycles, with the digitizer clock at twice the core's and ``mem_ready`` high one cycle in 129. The output count is the bound, at one lost word a cycle.
+     - saturation; bench time in the run record
+     - 1.5 s in the bench's simulator, 22 s on the gate-level netlist (run 18)
 
 2 Status
 ========
