@@ -41,10 +41,10 @@ with open(report) as handle:
         elif words[:3] == ["revision", "net", "from"]:
             table = "ties"
         elif table == "gates":
-            gates[words[2]] = words[0]
+            gates[words[2].replace("\\", "")] = words[0]
         elif table == "ties":
-            ties[words[1]] = "left " + words[0]
-            ties[words[2]] = "took " + words[0]
+            ties[words[1].replace("\\", "")] = "left " + words[0]
+            ties[words[2].replace("\\", "")] = "took " + words[0]
 if not gates and not ties:
     fail(f"{report} lists no spare and no tie move")
 
