@@ -29,3 +29,18 @@ dfe_engine_ir_eco,setup_slack_ns,0.028776
 dfe_engine_ir_eco,synth_cells,57346
 dfe_engine_ir_eco,timed_endpoints,46964
 dfe_engine_ir_eco,wire_length_um,356124
+dfe_engine_metal_eco,bench_latency_cycles,17
+dfe_engine_metal_eco,bench_ui_per_cycle,15.876
+dfe_engine_metal_eco,cell_area_um2,9935.18
+dfe_engine_metal_eco,core_area_um2,21966
+dfe_engine_metal_eco,die_area_um2,23284.2
+dfe_engine_metal_eco,excepted_endpoints,2729
+dfe_engine_metal_eco,exceptions,57
+dfe_engine_metal_eco,hold_slack_ns,0.01623
+dfe_engine_metal_eco,max_delays_ns,12.0667
+dfe_engine_metal_eco,period_ns,1
+dfe_engine_metal_eco,power_mw,53.3446
+dfe_engine_metal_eco,setup_slack_ns,0.028776
+dfe_engine_metal_eco,synth_cells,57577
+dfe_engine_metal_eco,timed_endpoints,46964
+dfe_engine_metal_eco,wire_length_um,356740
