@@ -561,3 +561,46 @@ The views have the limits listed below.
                                            stimulus`, section 4), so the power tool of the chip must be
                                            seen to annotate the nets.
    ======================================  ==================================================================
+
+7 Metal revision 1.2.1
+======================
+
+Release 1.2.1 changes release 1.2 on the metal masks alone, so a chip built
+with release 1.2's base layers takes it by new masks of the layers listed
+below. Every cell, fill and tap keeps its place, the pins and the outline
+are unchanged, and the abstract, the timing models and the power grid stay
+valid (specification, section 14).
+
+.. table:: Masks of release 1.2.1
+
+   ======================  ===========================================================
+   Layers                  Change against release 1.2
+   ======================  ===========================================================
+   base layers             none
+   M1 to M5, V1 to V4      68 signal nets routed again, 826 um of wire on them
+   M6 to M9, V5 to V8      none (the power grid and every wire above M5 stay)
+   ======================  ===========================================================
+
+Software sees the changes listed below and nothing else. The ``DROPS``
+register and the state word's field are described in `dfe_engine interface
+and register map`, sections 3.2 and 4, as patched for release 1.2.1.
+
+.. table:: What software sees in release 1.2.1
+
+   =============================  ======================  ======================
+   Item                           Release 1.2             Release 1.2.1
+   =============================  ======================  ======================
+   ``ID`` bits 7:0                0x01                    0x02
+   IDCODE version, bits 31:28     1                       2
+   ``DROPS`` bits 15:0 and 31:16  count modulo 2^16       stop at 0xFFFF until
+                                                          the reset that clears
+                                                          them
+   state word bits 63:48          input drops modulo      stop at 0xFFFF with
+                                  2^16                    ``DROPS`` bits 15:0
+   =============================  ======================  ======================
+
+Software tells the two releases apart by ``ID`` bits 7:0 or by the IDCODE,
+and can take a count of 0xFFFF as at least 65,535 losses only from release
+1.2.1 on. ``make handoff-metal-eco`` builds the views of the revision's
+layout into ``build/handoff_metal_eco/`` as ``make handoff`` does for
+release 1.2, and ``make check-handoff-metal-eco`` checks them.
