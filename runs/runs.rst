@@ -30,6 +30,10 @@ otherwise. Overflow is the global router's estimate in tracks.
    14   release 1.1 layout          whole sign-off  +28.4     0    +15.3      24        0          11,844
    15   DRC windows by seed         DRC             +27.1     0    +14.7      24        0          11,844
    16   release 1.1, clean clone    release runs    +28.4     0    +15.3      24        0          11,844
+   17A  spares, revision fields     whole sign-off  +21.6     0    +16.4      6         0          12,075
+   17B  open tie cells beside pair  whole sign-off  +28.8     0    +16.2      3         0          12,042
+   18   metal-only revision 1.2.1   whole sign-off  +28.8     0    +16.2      3         0          12,042
+   19   release 1.2, clean clone    release runs    +28.7     0    +16.2      3         0          12,042
    ===  ==========================  ==============  ========  ===  =========  ========  =========  ==========
 
 The WNS of run 1 is the synthesis tool's layout estimate, not a timed
@@ -43,6 +47,8 @@ configurations from a clean checkout. Run 12 measures run 9's layout. Runs
 13A and 13C give the flow's own figures after extraction, and run 13B the
 sign-off of its routed layout with the block's configuration, which failed
 only its record check. Runs 14 and 16 give the routed layout's figures, and
-run 15 the final layout's, which its DRC runs judged. Area counts standard
-cells and macros. The sign-off command's own record is
+run 15 the final layout's, which its DRC runs judged. Run 17A gives the routed layout's figures from the block configuration,
+which failed only its record check, and runs 17B and 18 the final and the
+revision's layouts from the drop ECO's and the revision's configurations.
+Area counts standard cells and macros. The sign-off command's own record is
 ``runs/signoff.csv``.
