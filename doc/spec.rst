@@ -866,10 +866,12 @@ leaves of the ``dig_clk``, ``reg_clk`` and ``tap_tck`` trees.
 Spare flops stay out of the scan chains. The flow's scan procedures leave
 out every instance whose name begins with ``spare_``, at the first
 stitching after global placement and at the stitching by leaf behind the
-clock trees. The scan shift check (``make check-scan``) still counts every
-scan flop of the layout. On the placed layout with spares it found all 44
-chains shifting correctly and failed only on the 41 spare flops, which lie
-on no chain.
+clock trees. The project's scan checks (the netlist trace, the shift
+simulation and the floorplan check) leave spares out by the same prefix,
+report them on a line of their own, and fail if a spare is on a chain or a
+functional flop is off one. ``make check-scan-spare-fault`` and ``make
+check-floorplan-spare-fault`` splice the first spare flop into a chain, and
+each check must fail on that spare alone.
 
 13.5 Cost
 ---------
@@ -917,7 +919,11 @@ The routed setup slack fell by 8 ps in sign-off. The flow's worst routed
 path is a CTLE prefix path, with no spare on it, whose capture clock
 arrives 38 ps before its launch clock. Besides the spares, the layout
 added 897 fewer cells than release 1.1, most of them hold cells, so the
-layout grew by 1,194 cells.
+layout grew by 1,194 cells. Release 1.2's own layout, built from its RTL
+with the revision fields, holds 64,453 standard cells besides the 2,091
+spares, with 3,117 hold cells, 9,935.2 um2 of cell area, and +28.8 ps of
+setup and +16.2 ps of hold at sign-off (run 19). The spares leak 2 uW of its
+1.538 mW at SS.
 
 14 Metal-only revision 1.2.1
 ============================
