@@ -24,7 +24,8 @@ eco-source:
 	cp doc/interface.rst $(ECO_SRC)/doc/
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
-	  patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+	  case $$patch in /*) file=$$patch ;; *) file=$(CURDIR)/$$patch ;; esac; \
+	  patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO_SRC) -i $$file \
 	    || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	python3 eco/eco_design.py $(ECO_SRC) $(ECO_DIR)/design.json
