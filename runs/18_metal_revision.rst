@@ -108,6 +108,29 @@ The frozen check gives ``cells_removed`` 4: the tie cells that left the
 four revision bits keep their places but now drive no load. The base
 layers, which the table keeps, passed. The whole run took 31 minutes.
 
+The project's own checks of the revision's layout then ran on the same
+build, after release 1.2's release run had ended:
+
+::
+
+   pass  check-slvt-metal-eco          6368 of 66544 cells are SLVT, 9.6%, limit 35.0%
+   pass  check-hold-cells-metal-eco    3117 <= 10150, 2091 spare cells not counted
+   pass  check-scan-metal-eco          44 chains, 11213 flops, 41 spare scan flops, none on a chain
+   pass  check-ir-rails-metal-eco      VDD 1.389% (1.736% at 1.25 times), VSS 1.232% (1.540%)
+   pass  check-ir-rails-metal-eco-fault
+   pass  check-metal-eco-fault
+   pass  check-release-defs-fault
+   pass  handoff-metal-eco, check-handoff-metal-eco
+
+The skew check, run on its three corners side by side with the same
+script that ``check-skew-metal-eco`` calls, gave 14.9, 11.8 and 10.3 ps at
+SS, TT and FF over 10,878 sinks, against 15.0, 12.0 and 10.4 ps on release
+1.2's final layout.
+
+``eco-source-fault`` first failed there, because the rule took the damaged
+patch's absolute path as relative to the checkout when the build folder
+lies outside it. The rule was mended and the fault then passed.
+
 Not run here: the revision's own release run from a clean checkout, which
 rebuilds release 1.2, compares its DEFs with ``runs/release_1_2.sha256`` and
 applies the patch. The patch's timing was read from the flow's extraction
