@@ -74,6 +74,18 @@ which 1.031 mW are the register files' estimate from their typical view.
    VSS drop, routed / final  1.50% / 1.34%       1.40% / 1.23%            runs 14, 19
    ========================  ==================  =======================  ============
 
-Not run in this release run: the DRC seed runs over the die's windows
-(run 15 covered release 1.1's layout), and the metal-only revision, whose
-steps were added to ``make signoff`` after this commit.
+After the release run, two DRC seed runs (``signoff run
+signoff/dfe_engine_ir_eco.toml --only drc --seed N -j 4``, seeds 16 and
+52, each with its own ``--out``) ran on the release run's final layout, and
+both passed. With the release run's plain draw they drew 115 of the die's
+247 windows, read from the window layouts that each run wrote. The other
+132 windows of release 1.2's final layout were not checked by the deck.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1137 s     (seed 16)
+   PASS  drc          3 of 3 items passed, 1090 s     (seed 52)
+
+Not run: further seeds on release 1.2's layout, any seed on the revision's
+layout beyond its own run's plain draw, and the metal-only revision's
+release run, whose steps were added to ``make signoff`` after this commit.
