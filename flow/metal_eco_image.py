@@ -165,6 +165,7 @@ def text(string, x, y, size, valign=pya.Text.VAlignCenter):
 # the die names each one.
 key = [(name, gates[name] if name in gates else ties[name]) for name in sorted(found, key=lambda n: (n not in gates, n))]
 placed_labels = []
+key_chars = 0
 for number, (name, label) in enumerate(key, 1):
     box = found[name]
     top.shapes(used_layer if name in gates else tie_layer).insert(box.enlarged(MARK, MARK))
@@ -174,7 +175,9 @@ for number, (name, label) in enumerate(key, 1):
         y += 2000
     placed_labels.append((x, y))
     text(str(number), x, y, 1800)
-    text(f"{number}  {label}: {name}", die_box.right + 6000, die_box.top - 3000 - (number - 1) * 3600, 2600)
+    line = f"{number}  {label}: {name}"
+    key_chars = max(key_chars, len(line))
+    text(line, die_box.right + 6000, die_box.top - 3000 - (number - 1) * 3600, 2600)
 
 title_y = die_box.top + 2000
 text(f"dfe_engine metal ECO: spare cells used ({os.path.basename(def_file)})", die_box.left, title_y, 4400,
@@ -184,7 +187,7 @@ text(f"dfe_engine metal ECO: spare cells used ({os.path.basename(def_file)})", d
 LINE = 4600
 SWATCH = 2800
 legend = [(used_layer, 0xC0182A, f"spare cell used by a gate ({len(gates)})"),
-          (tie_layer, 0x1F8F3F, f"revision tie cell moved ({len(ties)})"),
+          (tie_layer, 0x1F8F3F, f"revision tie cell left or taken ({len(ties)})"),
           (spare_layer, 0x3F6FBF, f"spare cell left free ({spares})"),
           (cell_layer, 0xE2E2E2, "other standard cell"),
           (macro_layer, 0xFFFFFF, "register-file macro")]
@@ -226,10 +229,11 @@ add(used_layer, 0xC0182A, 0xC0182A)
 add(outline_layer, 0x303030, 0x303030)
 add(text_layer, 0x000000, 0x000000)
 
-WIDTH = 1200
+# The key's text runs about 2.3 um a character at this size.
+WIDTH = 1600
 frame = pya.DBox(die_box.left / 1000 - 7, (legend_top - len(legend) * LINE) / 1000 - 1,
-                 die_box.right / 1000 + 110, title_y / 1000 + 7)
+                 die_box.right / 1000 + 10 + 2.3 * key_chars, title_y / 1000 + 7)
 view.save_image_with_options(png, WIDTH, round(WIDTH * frame.height() / frame.width()), 2, 2, 0, frame, False)
 if not os.path.isfile(png) or os.path.getsize(png) == 0:
     fail("no picture written: " + png)
-print(f"metal_eco_image: {len(gates)} spares used, {len(ties)} tie cells moved, {spares} spares free")
+print(f"metal_eco_image: {len(gates)} spares used, {len(ties)} tie cells left or taken, {spares} spares free")
