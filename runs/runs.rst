@@ -34,6 +34,7 @@ otherwise. Overflow is the global router's estimate in tracks.
    17B  open tie cells beside pair  whole sign-off  +28.8     0    +16.2      3         0          12,042
    18   metal-only revision 1.2.1   whole sign-off  +28.8     0    +16.2      3         0          12,042
    19   release 1.2, clean clone    release runs    +28.7     0    +16.2      3         0          12,042
+   20   release 1.2.1, clean clone  release runs    +28.7     0    +16.2      3         0          12,042
    ===  ==========================  ==============  ========  ===  =========  ========  =========  ==========
 
 The WNS of run 1 is the synthesis tool's layout estimate, not a timed
@@ -50,5 +51,6 @@ only its record check. Runs 14 and 16 give the routed layout's figures, and
 run 15 the final layout's, which its DRC runs judged. Run 17A gives the routed layout's figures from the block configuration,
 which failed only its record check, and runs 17B and 18 the final and the
 revision's layouts from the drop ECO's and the revision's configurations.
+Runs 19 and 20 give the routed layout's figures, the same in both.
 Area counts standard cells and macros. The sign-off command's own record is
 ``runs/signoff.csv``.
