@@ -141,13 +141,13 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - moderate
      - The revision's release run compares the SHA-256 of the rebuilt routed and final DEFs with those recorded at release 1.2 (``runs/release_1_2.sha256``).
      - check-release-defs and its fault
-     - the check and its fault pass on release 1.2's build; the revision's own release run was not made (run 19)
+     - passes: the revision's release run found both rebuilt DEFs equal to the record (run 20)
    * - 20
      - The sign-off command has no SLVT figure, its skew is not the core skew with the write pins, and its drop is at workload power, not 1.25 times, so some targets of the revision are the project's own.
      - minor
      - The revision's steps run the skew, SLVT, drop-per-rail, hold-cell, scan and BIST checks on its layout too.
      - check-skew-metal-eco, check-slvt-metal-eco, check-ir-rails-metal-eco, check-hold-cells-metal-eco, check-scan-metal-eco, check-mbist-metal-eco
-     - passes (run 18)
+     - passes, within ``make signoff`` (run 20)
    * - 21
      - Passing 0xFFFF on both counts one after the other takes about 135,000 cycles, several times the workload run, and gate-level runs and mutants repeat it.
      - minor
@@ -160,8 +160,9 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
 
 A status of "passes" means that the named testbench runs passed in the
 sign-off command's bench and gate-level checks, or that the named own check
-or sign-off check passed, on the routed layout of run 9 and the drop ECO's
-layout of run 10.
+or sign-off check passed. The release run of release 1.2.1 (run 20) ran
+all of them again from a clean checkout, on the routed, final and revision
+layouts, and each passed there.
 
 3 Planted faults
 ================
@@ -170,7 +171,8 @@ Each serious finding is also planted as a fault in a copy of the project,
 and the sign-off's faults check requires that the run covering it fails
 there. The patches are in ``tests/cases/faults/`` and the entries in
 ``signoff/dfe_engine_faults.toml``. The table lists the fault of each
-finding and the run that caught it in run 9. The fault of finding 9 needs
+finding and the testbench run or check that caught it, first in run 9 and
+last in the release run of release 1.2.1 (run 20). The fault of finding 9 needs
 the floorplan and global placement, so it runs only in a release run.
 
 .. table:: Planted faults
