@@ -20,7 +20,8 @@ gate-sim:
 	rm -f $(GATE_RUN)/sim.log $(GATE_RUN)/sim.status $(GATE_RUN)/sim.seconds $(GATE_ACTIVITY)
 	start=$$(date +%s); \
 	timeout $(GATE_SIM_LIMIT) $(POPPY) sim --threads $(GATE_SIM_THREADS) --timescale 1ns/1ps -nospecify \
-	    $(GATE_SOURCES) $(addprefix -v ,$(GATE_MODELS)) --top $(BENCH_TOP) +test=$(GATE_TEST) $(GATE_PLUSARGS) \
+	    $(GATE_SOURCES) $(addprefix -v ,$(GATE_MODELS)) $(addprefix +define+,$(BENCH_DEFINES)) \
+	    --top $(BENCH_TOP) +test=$(GATE_TEST) $(GATE_PLUSARGS) \
 	    $(if $(GATE_ACTIVITY),--activity $(GATE_ACTIVITY) --activity-scope $(BENCH_TOP).dut) \
 	    > $(GATE_RUN)/sim.log 2>&1; \
 	  echo $$? > $(GATE_RUN)/sim.status; \
