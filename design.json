@@ -77,6 +77,9 @@
       "tb/dfe_engine_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "EXPECTED_REVISION": "3"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -90,7 +93,8 @@
       "+test=reset_reg",
       "+test=reset_tap",
       "+test=reset_test_mode",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps"
   },

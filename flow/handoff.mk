@@ -112,6 +112,12 @@ GATE_NETLIST = $(GATE_DIR)/$(TOP).v
 # The testbench as the sign-off runs it
 BENCH_TOP   := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+# The bench's defines, the expected revision among them, reach every run
+# that make starts, as they reach the sign-off command's.
+BENCH_DEFINES  := $(shell python3 -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('design.json'))['bench'].get('defines') or {}).items()))")
+BENCH_REVISION := $(patsubst EXPECTED_REVISION=%,%,$(filter EXPECTED_REVISION=%,$(BENCH_DEFINES)))
+
 MACRO_MODELS = rtl/macros/fakeregfile_64x64.v rtl/macros/fakeregfile_128x64.v
 GATE_MODELS  = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 \
                  SIMPLE_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
@@ -142,7 +148,8 @@ WORKLOAD_ARGS = +seed=1 +period_ns=1
 stimulus: $(STIMULUS) $(ACTIVITY)
 	@ls -l $^
 
-$(STIMULUS) $(ACTIVITY) &: $(GATE_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) tb/stimulus_recorder.sv checks/stimulus_check.py
+$(STIMULUS) $(ACTIVITY) &: $(GATE_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) design.json tb/stimulus_recorder.sv checks/stimulus_check.py
+	@test -n "$(BENCH_REVISION)" || { echo "design.json gives the bench no EXPECTED_REVISION"; exit 1; }
 	@rm -f $(STIMULUS) $(ACTIVITY)
 	@$(MAKE) --no-print-directory gate-sim GATE_RUN=$(STIMULUS_DIR) GATE_TEST=workload \
 	  GATE_SOURCES="$(GATE_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) tb/stimulus_recorder.sv" \
@@ -151,6 +158,7 @@ $(STIMULUS) $(ACTIVITY) &: $(GATE_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) tb/sti
 	@grep -E "^(RUN|BENCH)" $(STIMULUS_DIR)/sim.log || tail -5 $(STIMULUS_DIR)/sim.log
 	@echo "workload on the final netlist: exit $$(cat $(STIMULUS_DIR)/sim.status) in $$(cat $(STIMULUS_DIR)/sim.seconds) s"
 	@test "$$(cat $(STIMULUS_DIR)/sim.status)" = 0 && grep -qx "BENCH PASS" $(STIMULUS_DIR)/sim.log \
+	  && grep -q "^RUN test=workload .*revision=$(BENCH_REVISION) " $(STIMULUS_DIR)/sim.log \
 	  || { echo "workload run failed on the final netlist, log in $(STIMULUS_DIR)/sim.log"; exit 1; }
 	python3 checks/stimulus_check.py --stimulus $(STIMULUS_DIR)/stimulus.txt \
 	  --activity $(STIMULUS_DIR)/activity.saif --log $(STIMULUS_DIR)/sim.log
@@ -169,13 +177,14 @@ MBIST_RUN     ?= $(LAYOUT_CHECKS)/mbist_final
 
 .PHONY: check-mbist-final check-mbist-final-fault check-mbist-final-fault-x
 
-check-mbist-final: $(MBIST_NETLIST) $(MACRO_MODELS) $(BENCH_FILES)
+check-mbist-final: $(MBIST_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) design.json
+	@test -n "$(BENCH_REVISION)" || { echo "design.json gives the bench no EXPECTED_REVISION"; exit 1; }
 	@$(MAKE) --no-print-directory gate-sim GATE_RUN=$(MBIST_RUN) GATE_TEST=mbist \
 	  GATE_SOURCES="$(MBIST_NETLIST) $(MACRO_MODELS) $(BENCH_FILES)"
 	@log=$(MBIST_RUN)/sim.log; status=$$(cat $(MBIST_RUN)/sim.status); \
 	  grep -E "^(RUN|BENCH)|memory BIST" $$log | head -20 || tail -5 $$log; \
 	  echo "mbist on the final netlist: exit $$status in $$(cat $(MBIST_RUN)/sim.seconds) s"; \
-	  test "$$status" = 0 && grep -q "^RUN test=mbist " $$log && grep -qx "BENCH PASS" $$log \
+	  test "$$status" = 0 && grep -q "^RUN test=mbist .*revision=$(BENCH_REVISION) " $$log && grep -qx "BENCH PASS" $$log \
 	    && grep -q "memory BIST done, status 001," $$log \
 	  || { echo "memory BIST check failed on $(MBIST_NETLIST), log in $$log"; exit 1; }
 
@@ -208,6 +217,26 @@ check-mbist-final-fault-x: $(GATE_NETLIST)
 	    && ! grep -q "memory BIST done, status" $$log \
 	  || { echo "memory BIST check did not catch the tied write enable"; exit 1; }
 	@echo "memory BIST check caught the tied write enable"
+
+# The same run told to expect the previous revision must fail on both the
+# ID register and the IDCODE, so that the revision given in design.json is
+# seen to reach the gate-level runs.
+REVISION_FAULT_DIR = $(LAYOUT_CHECKS)/revision_fault
+
+.PHONY: check-revision-fault
+
+check-revision-fault: $(GATE_NETLIST)
+	@test -n "$(BENCH_REVISION)" || { echo "design.json gives the bench no EXPECTED_REVISION"; exit 1; }
+	@mkdir -p $(REVISION_FAULT_DIR)
+	@previous=$$(( $(BENCH_REVISION) - 1 )); \
+	  $(MAKE) --no-print-directory check-mbist-final MBIST_RUN=$(REVISION_FAULT_DIR)/run \
+	    BENCH_DEFINES="$(filter-out EXPECTED_REVISION=%,$(BENCH_DEFINES)) EXPECTED_REVISION=$$previous" \
+	    BENCH_REVISION=$$previous > $(REVISION_FAULT_DIR)/check.log 2>&1; \
+	  status=$$?; log=$(REVISION_FAULT_DIR)/run/sim.log; grep -E "^RUN|FAIL register ID|FAIL IDCODE|^BENCH" $$log | head -5; \
+	  test $$status -ne 0 && grep -q "^RUN test=mbist .*revision=$$previous " $$log \
+	    && grep -q "FAIL register ID reads " $$log && grep -q "FAIL IDCODE .* reads " $$log \
+	  || { echo "gate-level run did not catch revision $$previous expected on revision $(BENCH_REVISION)"; exit 1; }
+	@echo "gate-level run caught the previous revision expected"
 
 # ============================================================================
 # SPEF annotation

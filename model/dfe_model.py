@@ -157,6 +157,20 @@ def lms_update(taps, level, tap_correlation, level_correlation, control, overrid
     return taps, level
 
 
+# ---- Drop counts ------------------------------------------------------------
+
+DROP_COUNT_LIMIT = 0xFFFF
+
+
+def drop_count(dropped):
+    """Count read after that many drops since the core reset; it stops at 0xFFFF."""
+    return min(dropped, DROP_COUNT_LIMIT)
+
+
+def drops_register(input_dropped, output_dropped):
+    return drop_count(input_dropped) | drop_count(output_dropped) << 16
+
+
 # ---- Output words -----------------------------------------------------------
 
 def pack_data_word(ctle_samples, equalized, decisions, markers):
@@ -168,10 +182,11 @@ def pack_data_word(ctle_samples, equalized, decisions, markers):
     return word
 
 
-def pack_state_word(block, history, y_last, last_sample, coef, taps, level):
-    """State word of a run without drops, with bits 95:48 left 0."""
+def pack_state_word(block, history, y_last, last_sample, coef, taps, level, input_dropped=0):
+    """State word with bits 95:64 left 0 and no output drops or lost state words."""
     fields = [
         (0,   16, block),
+        (48,  16, drop_count(input_dropped)),
         (96,   8, history),
         (104, 16, y_last),
         (120, 16, last_sample),

@@ -10,9 +10,9 @@ import sys
 import tempfile
 from pathlib import Path
 
-from dfe_model import (BLOCK_WORDS, CONTROL, CTLE_COEF, DATA_LEVEL, LANES, TAP_BASE,
-                       ctle_set, ctle_word, dfe_word, make_input_word, run, signed,
-                       thresholds)
+from dfe_model import (BLOCK_WORDS, CONTROL, CTLE_COEF, DATA_LEVEL, DROP_COUNT_LIMIT, LANES,
+                       TAP_BASE, ctle_set, ctle_word, dfe_word, drop_count, drops_register,
+                       make_input_word, pack_state_word, run, signed, thresholds)
 import make_trace
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -141,6 +141,26 @@ def test_override_timing():
     assert abs(sets[1][0][2] + 16) <= 1
     assert sets[2][0][0] != 40
     assert sets[3][0][0] == 40 and sets[3][1] == 90
+
+
+# ---- Drop counts ------------------------------------------------------------
+
+def test_drop_counts_stop_at_limit():
+    assert drops_register(0, 0) == 0
+    assert drops_register(0xFFFE, 0x1234) == 0x1234_FFFE
+    assert drops_register(0x1_0000, 0xFFFF) == 0xFFFF_FFFF
+    assert drops_register(0x2_0003, 0x1_0001) == 0xFFFF_FFFF
+
+    # a wrapping count would fall back to 0 after 0xFFFF drops
+    counts = [drop_count(n) for n in range(0xFFF0, 0x3_0000)]
+    assert counts == sorted(counts)
+    assert counts[-1] == DROP_COUNT_LIMIT
+
+    coef = ctle_set(0x004000)
+    for dropped, field in ((0, 0), (0x1234, 0x1234), (0xFFFF, 0xFFFF), (0x1_0000, 0xFFFF), (0x5_4321, 0xFFFF)):
+        word = pack_state_word(3, 0, 0, 0, coef, [0, 0, 0], 128, input_dropped=dropped)
+        assert (word >> 48) & 0xFFFF == field, f"{dropped} drops: field {(word >> 48) & 0xFFFF:04X}"
+        assert word & ~(0xFFFF << 48) == pack_state_word(3, 0, 0, 0, coef, [0, 0, 0], 128)
 
 
 # ---- Trace files ------------------------------------------------------------

@@ -105,7 +105,8 @@ module input_buffer (
     end
   end
 
-  // input drop count
+  // The input drop count stops at all ones in its own domain, so that its
+  // Gray code still changes one bit at a time into the core domain.
   assign drop          = (capture_valid && (full || bist_hold_dig)) || blocked_valid;
   assign drop_bin_next = drop_bin + 16'd1;
 
@@ -113,7 +114,7 @@ module input_buffer (
     if (!core_dig_rst_sync_n) begin
       drop_bin  <= '0;
       drop_gray <= '0;
-    end else if (drop) begin
+    end else if (drop && drop_bin != 16'hFFFF) begin
       drop_bin  <= drop_bin_next;
       drop_gray <= drop_bin_next ^ (drop_bin_next >> 1);
     end

@@ -172,7 +172,7 @@ module output_buffer (
       end else if (data_drop) begin
         drops_open <= drops_open + 16'd1;
       end
-      if (data_drop) begin
+      if (data_drop && output_drops != 16'hFFFF) begin
         output_drops <= output_drops + 16'd1;
       end
     end

@@ -52,7 +52,7 @@ module register_file #(
   localparam logic [7:0]  ADDRESS_TAP         = 8'h08;
 
   localparam logic [23:0] ID_FIXED            = 24'hDFE000 | 24'(SPECULATED_TAPS);
-  localparam logic [7:0]  ID_REVISION         = 8'h01;
+  localparam logic [7:0]  ID_REVISION         = 8'h03;
   localparam logic [9:0]  CONTROL_RESET       = 10'b0001_0001_11;
   localparam logic [23:0] COEF_RESET          = 24'h00_40_00;
 

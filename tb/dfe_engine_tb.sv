@@ -20,9 +20,6 @@ module dfe_engine_tb;
   localparam logic [3:0] IR_BYPASS        = 4'b1111;
   localparam logic [3:0] IR_CAPTURE       = 4'b0101;
 
-  localparam logic [31:0] ID_VALUE      = 32'hDFE0_0001 | (32'(TAPS) << 8);
-  localparam logic [31:0] IDCODE_VALUE  = 32'h1DFE_0001;
-
   localparam real REG_PERIOD  = 10.0;
   localparam real TCK_PERIOD  = 10.0;
   localparam real SAMPLE_LEAD = 0.05;
@@ -31,6 +28,7 @@ module dfe_engine_tb;
   localparam int READY_LOW    = 1;
   localparam int READY_SINGLE = 2;
   localparam int READY_RANDOM = 3;
+  localparam int READY_PULSE  = 4;
 
   // ==========================================================================
   // Ports and design
@@ -98,13 +96,16 @@ module dfe_engine_tb;
   // Run options and random numbers
   // ==========================================================================
 
-  string       test_name  = "";
-  int unsigned seed       = 1;
-  real         clk_period = 1.0;
-  real         dig_period = 1.0667;
-  real         dig_phase  = 0.29;
-  real         watchdog_ns = 100000.0;
-  bit          configured = 1'b0;
+  string       test_name    = "";
+  int unsigned seed         = 1;
+  int          revision     = 0;
+  logic [31:0] id_value;
+  logic [31:0] idcode_value;
+  real         clk_period   = 1.0;
+  real         dig_period   = 1.0667;
+  real         dig_phase    = 0.29;
+  real         watchdog_ns  = 100000.0;
+  bit          configured   = 1'b0;
 
   // Scoreboard, model state and random numbers
   dfe_scoreboard board = new();
@@ -114,13 +115,28 @@ module dfe_engine_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", period)) clk_period = period;
+    if ($value$plusargs("dig_period_ns=%f", period)) dig_period = period;
+
+    // Throughput and saturation set the digitizer clock from the core's
     if (test_name == "throughput") begin
       dig_period = clk_period;
       dig_phase  = 0.413 * clk_period;
     end
+    if (test_name == "saturation") dig_period = 0.5 * clk_period;
     board.seed_random(seed);
-    $display("RUN test=%s seed=%0d clk_period=%0.4f ns dig_period=%0.4f ns",
-             test_name, seed, clk_period, dig_period);
+
+    // The design file gives the revision of the netlist under test, and
+    // +revision=N names an earlier release's (1 for 1.2, 2 for 1.2.1).
+`ifdef EXPECTED_REVISION
+    revision = `EXPECTED_REVISION;
+`endif
+    void'($value$plusargs("revision=%d", revision));
+    if (revision < 1 || revision > 15)
+      board.fail($sformatf("revision %0d, expected 1 to 15 from EXPECTED_REVISION or +revision", revision));
+    id_value     = 32'hDFE0_0000 | (32'(TAPS) << 8) | 32'(revision[7:0]);
+    idcode_value = {revision[3:0], 28'hDFE_0001};
+    $display("RUN test=%s seed=%0d revision=%0d clk_period=%0.4f ns dig_period=%0.4f ns",
+             test_name, seed, revision, clk_period, dig_period);
     configured = 1'b1;
   end
 
@@ -180,6 +196,7 @@ module dfe_engine_tb;
   int ready_mode    = READY_HIGH;
   int ready_percent = 50;
   int ready_drop_percent = 10;
+  int ready_pulse_period = BLOCK_WORDS + 1;
   bit bist_hold     = 1'b0;
   bit ending        = 1'b0;
 
@@ -203,6 +220,7 @@ module dfe_engine_tb;
       READY_HIGH:   mem_ready = 1'b1;
       READY_LOW:    mem_ready = 1'b0;
       READY_SINGLE: mem_ready = (mem_ready !== 1'b1) ? 1'b1 : !board.chance(ready_drop_percent);
+      READY_PULSE:  mem_ready = (cycle % ready_pulse_period) == 0;
       default:      mem_ready = board.chance(ready_percent);
     endcase
   end
@@ -443,8 +461,8 @@ module dfe_engine_tb;
   task automatic tap_expect_idcode(string when);
     logic [31:0] value;
     tap_shift(1'b0, 32, 32'd0, value);
-    if (value !== IDCODE_VALUE)
-      board.fail($sformatf("IDCODE %s reads %08h, expected %08h", when, value, IDCODE_VALUE));
+    if (value !== idcode_value)
+      board.fail($sformatf("IDCODE %s reads %08h, expected %08h", when, value, idcode_value));
   endtask
 
   realtime bist_start_time;
@@ -507,7 +525,7 @@ module dfe_engine_tb;
     tap_trst_n = 1'b1;
     judging = 1'b1;
     repeat (3) @(negedge reg_clk);
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_ID, id_value, "ID");
     reg_expect(REG_CONTROL, CONTROL_RESET, "CONTROL");
     reg_expect(REG_CTLE_COEF, 32'h0000_4000, "CTLE_COEF");
     reg_expect(REG_DATA_LEVEL, 32'h0000_0080, "DATA_LEVEL");
@@ -905,7 +923,7 @@ module dfe_engine_tb;
 
     // The port works normally afterwards
     reg_write(REG_TAP + 8'd2, 32'h0000_01F0);
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_ID, id_value, "ID");
     wait_blocks(4);
     drain_and_check();
   endtask
@@ -980,7 +998,7 @@ module dfe_engine_tb;
       @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 200);
-    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+    if (reg_ack !== 1'b1 || reg_rdata !== id_value)
       board.fail($sformatf("ID read before the register-port reset: reg_ack %b, reg_rdata %08h", reg_ack, reg_rdata));
     #(0.23 * REG_PERIOD);
     reg_rst_n = 1'b0;
@@ -992,7 +1010,7 @@ module dfe_engine_tb;
     #1.7;
     reg_rst_n = 1'b1;
     reg_access(1'b0, REG_ID, 32'd0, value, 1'b1);
-    if (value !== ID_VALUE) board.fail($sformatf("ID reads %08h after the register-port reset in test mode", value));
+    if (value !== id_value) board.fail($sformatf("ID reads %08h after the register-port reset in test mode", value));
 
     // Core reset while words wait on the link
     ready_mode = READY_LOW;
@@ -1131,6 +1149,58 @@ module dfe_engine_tb;
     drain_and_check();
   endtask
 
+  // The output count rises by at most one data word a core cycle, 128 of
+  // every 129-cycle block, once the first block has filled the output FIFO,
+  // so it passes 0xFFFF after 513 blocks at the soonest, and the run gives
+  // up after 560. A digitizer clock at twice the core's overflows the input
+  // FIFO fast enough for the input count to pass 0xFFFF sooner. One
+  // mem_ready cycle a block lets each state word out, so that no field of a
+  // waiting state word counts past 16 bits, while every later data word is
+  // dropped.
+  localparam int SATURATION_BLOCKS = 560;
+
+  task automatic run_saturation();
+    logic [31:0] value;
+    logic [31:0] previous;
+    longint      start;
+    start_up();
+    board.word_mode      = WORDS_FIXED;
+    board.fixed_samples  = {board.random32(), board.random32(), board.random32(), board.random32(), board.random32()};
+    board.input_overflow = 1'b1;
+
+    // Every input loss of the run is counted
+    board.window_from.push_back($realtime);
+    board.window_to.push_back(NEVER);
+    board.window_counted.push_back(1'b1);
+    ready_mode    = READY_PULSE;
+    valid_percent = 100;
+    start_traffic();
+    start = cycle;
+
+    // DROPS read back to back until both counts stop
+    previous = '0;
+    do begin
+      reg_read(REG_DROPS, value);
+      if (value[15:0] < previous[15:0])
+        board.fail($sformatf("DROPS input count fell from %0d to %0d instead of stopping at 65535", previous[15:0], value[15:0]));
+      if (value[31:16] < previous[31:16])
+        board.fail($sformatf("DROPS output count fell from %0d to %0d instead of stopping at 65535", previous[31:16], value[31:16]));
+      previous = value;
+    end while (value !== 32'hFFFF_FFFF && cycle - start < SATURATION_BLOCKS * (BLOCK_WORDS + 1));
+    $display("[%0.3f ns] DROPS %08h after %0d core cycles of traffic", $realtime, value, cycle - start);
+
+    // One more block, so that a state word is taken after both counts stopped
+    wait_cycles(BLOCK_WORDS + 1);
+    reg_read(REG_DROPS, value);
+    if (value !== 32'hFFFF_FFFF)
+      board.fail($sformatf("DROPS reads %08h after %0d core cycles of traffic, expected FFFFFFFF", value, cycle - start));
+    drain_and_check();
+    if (board.counted_skips <= DROP_COUNT_LIMIT || board.output_dropped <= DROP_COUNT_LIMIT)
+      board.fail($sformatf("%0d input and %0d output drops, which do not pass 65535", board.counted_skips, board.output_dropped));
+    if (board.previous_input_drops != DROP_COUNT_LIMIT)
+      board.fail($sformatf("input drop field %0d in the last state word, expected 65535", board.previous_input_drops));
+  endtask
+
   // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
@@ -1143,6 +1213,7 @@ module dfe_engine_tb;
       "adaptation":   watchdog_ns = 40000.0;
       "coefficients": watchdog_ns = 40000.0;
       "backpressure": watchdog_ns = 30000.0;
+      "saturation":   watchdog_ns = 90000.0;
       default:        watchdog_ns = 25000.0;
     endcase
     #(watchdog_ns);
@@ -1156,7 +1227,8 @@ module dfe_engine_tb;
     wait (configured);
     case (test_name)
       "workload", "throughput", "adaptation", "coefficients", "backpressure",
-      "reset_core", "reset_dig", "reset_reg", "reset_tap", "reset_test_mode", "mbist": ;
+      "reset_core", "reset_dig", "reset_reg", "reset_tap", "reset_test_mode", "mbist",
+      "saturation": ;
       default: begin
         board.fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -1175,5 +1247,6 @@ module dfe_engine_tb;
   initial begin wait (configured); if (test_name == "reset_tap")     begin run_reset_tap();    end_run(); end end
   initial begin wait (configured); if (test_name == "reset_test_mode") begin run_reset_test_mode(); end_run(); end end
   initial begin wait (configured); if (test_name == "mbist")         begin run_mbist();        end_run(); end end
+  initial begin wait (configured); if (test_name == "saturation")    begin run_saturation();   end_run(); end end
 
 endmodule

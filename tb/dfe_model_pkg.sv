@@ -244,8 +244,16 @@ package dfe_model_pkg;
   localparam int WORDS_RANDOM  = 0;
   localparam int WORDS_CHANNEL = 1;
   localparam int WORDS_SWING   = 2;
+  localparam int WORDS_FIXED   = 3;
+
+  // Both DROPS counts and the state word's input drop field stop here
+  localparam int DROP_COUNT_LIMIT = 32'h0000_FFFF;
 
   localparam realtime NEVER = 1.0e15;
+
+  function automatic int drop_count(longint dropped);
+    return (dropped > DROP_COUNT_LIMIT) ? DROP_COUNT_LIMIT : int'(dropped);
+  endfunction
 
   // Pending register writes
   typedef struct {
@@ -279,9 +287,10 @@ package dfe_model_pkg;
     string       first_failure = "";
 
     // Stimulus
-    bit traffic_seen = 1'b0;
-    int word_mode    = WORDS_RANDOM;
-    int symbols [5]  = '{-1, -1, -1, -1, -1};
+    bit           traffic_seen = 1'b0;
+    int           word_mode    = WORDS_RANDOM;
+    int           symbols [5]  = '{-1, -1, -1, -1, -1};
+    logic [159:0] fixed_samples = '0;
 
     // Every word offered with dig_valid, by index, with the time of its capture edge
     logic [191:0] sent_word [$];
@@ -311,6 +320,7 @@ package dfe_model_pkg;
     longint       reported_dropped;
     bit           have_input_drops;
     int           previous_input_drops;
+    bit           position_guessed;
     realtime      state_time [int];
     longint       state_cycle [int];
     override_t    pending_override [TAPS+1][$];
@@ -323,6 +333,7 @@ package dfe_model_pkg;
     int  data_words_checked = 0;
     int  latency_first = -1;
     bit  expect_no_drops = 1'b0;
+    bit  input_overflow  = 1'b0;
     int  max_lost_seen = 0;
     int  sets_applied = 0;
     int  overrides_applied = 0;
@@ -380,7 +391,9 @@ package dfe_model_pkg;
       return x;
     endfunction
 
-    // Swing words hold one full-scale sample, of a random sign, in every lane
+    // Swing words hold one full-scale sample, of a random sign, in every lane.
+    // Fixed words repeat fixed_samples, so the model gives the same words
+    // whichever of them the engine read.
     function logic [191:0] make_word(int index);
       logic [191:0] word;
       int unsigned bits;
@@ -389,6 +402,7 @@ package dfe_model_pkg;
       for (int i = 0; i < LANES; i++) begin
         if (word_mode == WORDS_CHANNEL) word[10*i +: 10] = 10'(channel_sample());
         else if (word_mode == WORDS_SWING) word[10*i +: 10] = 10'(swing);
+        else if (word_mode == WORDS_FIXED) word[10*i +: 10] = fixed_samples[10*i +: 10];
         else begin
           bits = random32();
           word[10*i +: 10] = bits[9:0];
@@ -421,6 +435,7 @@ package dfe_model_pkg;
       reported_dropped = 0;
       have_input_drops = 1'b0;
       previous_input_drops = 0;
+      position_guessed = 1'b0;
       state_time.delete();
       state_cycle.delete();
       for (int k = 0; k <= TAPS; k++) pending_override[k].delete();
@@ -538,6 +553,7 @@ package dfe_model_pkg;
       if (lost > 0)
         fail($sformatf("block %0d word %0d: %0d digitizer words lost before word %0d (first %0d, captured at %0.3f ns); data of a block must be its first words",
                        block, position, lost, index, first_lost, sent_time[first_lost]));
+      position_guessed = 1'b0;
       return int'(index);
     endfunction
 
@@ -574,13 +590,19 @@ package dfe_model_pkg;
         fail($sformatf("state word %0d: output drops reported so far %0d, but %0d data words of blocks up to %0d are missing",
                        block, reported_dropped, output_dropped, block));
 
+      // Undelivered words of an overflowing input are placed by guess, which
+      // undercounts the missing words until the next delivered word, so the
+      // upper bound is left out until then.
       input_drops = int'(sw[63:48]);
-      if (have_input_drops && previous_input_drops > counted_skips)
+      if (have_input_drops && !position_guessed && previous_input_drops > counted_skips)
         fail($sformatf("state word %0d: the previous state word counted %0d input drops, only %0d words are missing",
                        block, previous_input_drops, counted_skips));
-      if (input_drops < counted_skips)
-        fail($sformatf("state word %0d: input drop count %0d, but %0d counted words are missing",
-                       block, input_drops, counted_skips));
+      if (have_input_drops && input_drops < previous_input_drops)
+        fail($sformatf("state word %0d: input drop count %0d, below the previous state word's %0d",
+                       block, input_drops, previous_input_drops));
+      if (input_drops < drop_count(counted_skips))
+        fail($sformatf("state word %0d: input drop count %0d, but %0d counted words are missing (the count stops at %0d)",
+                       block, input_drops, counted_skips, DROP_COUNT_LIMIT));
       have_input_drops = 1'b1;
       previous_input_drops = input_drops;
       if (expect_no_drops && (sw[31:16] != 0 || sw[63:48] != 0))
@@ -648,6 +670,7 @@ package dfe_model_pkg;
       mismatches = 0;
       for (int j = 0; j < count; j++) begin
         index = (j < words.size()) ? locate_word(words[j], block, j) : input_pointer;
+        if (j >= words.size() && input_overflow) position_guessed = 1'b1;
         if (index >= sent_word.size()) begin
           fail($sformatf("block %0d: word %0d would be digitizer word %0d, which was never sent", block, j, index));
           return;
@@ -726,10 +749,12 @@ package dfe_model_pkg;
     endfunction
 
     function void check_drops(logic [31:0] value);
-      if (value[15:0] !== 16'(counted_skips))
-        fail($sformatf("DROPS input count %0d, but %0d words were lost in digitizer resets", value[15:0], counted_skips));
-      if (value[31:16] !== 16'(output_dropped))
-        fail($sformatf("DROPS output count %0d, but %0d data words were not delivered", value[31:16], output_dropped));
+      if (value[15:0] !== 16'(drop_count(counted_skips)))
+        fail($sformatf("DROPS input count %0d, expected %0d for %0d counted input losses",
+                       value[15:0], drop_count(counted_skips), counted_skips));
+      if (value[31:16] !== 16'(drop_count(output_dropped)))
+        fail($sformatf("DROPS output count %0d, expected %0d for %0d data words not delivered",
+                       value[31:16], drop_count(output_dropped), output_dropped));
     endfunction
 
     function int note_request(logic [7:0] address, logic [31:0] data, bit replaces);
