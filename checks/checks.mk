@@ -215,25 +215,19 @@ check-ir-rails-fault:
 # Whole sign-off
 # ============================================================================
 
-# Rebuilds every stage to GDS, checks that the rebuilt routed and final DEFs
-# are release 1.2's, applies the metal-only revision to the final layout,
-# runs the sign-off command in full on the routed layout, the drop ECO's and
-# the revision's, and then the own checks on all three. Only SIGNOFF PASS of
-# each, with every check passing, signs the block off; each step still runs
-# after an earlier one fails. SIGNOFF_FLAGS=--release applies the release
-# bars.
-SIGNOFF_PREPARE ?= gds check-release-defs eco-synth metal-eco
-SIGNOFF_CONFIGS ?= dfe_engine dfe_engine_ir_eco dfe_engine_metal_eco
+# Rebuilds every stage to GDS, runs the sign-off command in full on the
+# routed layout and on the drop ECO's, and then the own checks on both. Only
+# SIGNOFF PASS of each, with every check passing, signs the block off; each
+# step still runs after an earlier one fails. SIGNOFF_FLAGS=--release applies
+# the release bars.
+SIGNOFF_PREPARE ?= gds
+SIGNOFF_CONFIGS ?= dfe_engine dfe_engine_ir_eco
 SIGNOFF_FLAGS   ?=
 SIGNOFF_STEPS   ?= check-floorplan check-floorplan-spare-fault check-reset-x check-scan-routed check-scan-final \
                    check-scan-spare-fault check-spares-fault check-skew-routed check-skew check-skew-fault \
                    check-slvt-routed check-slvt check-ir-rails check-ir-rails-fault check-hold-cells-routed \
                    check-hold-cells-fault hold-breakdown leakage leakage-routed handoff check-handoff check-handoff-fault \
-                   check-mbist-final check-mbist-final-fault check-mbist-final-fault-x stimulus \
-                   check-release-defs-fault eco-source-fault check-metal-eco check-metal-eco-fault \
-                   eco-equivalence-layout check-scan-metal-eco check-skew-metal-eco check-slvt-metal-eco \
-                   check-hold-cells-metal-eco check-ir-rails-metal-eco check-ir-rails-metal-eco-fault \
-                   handoff-metal-eco check-handoff-metal-eco check-mbist-metal-eco check-bench-release-1-2
+                   check-mbist-final check-mbist-final-fault check-mbist-final-fault-x check-revision-fault stimulus
 
 .PHONY: signoff check-scan-final check-scan-routed check-skew-routed check-slvt-routed check-hold-cells-routed
 

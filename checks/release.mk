@@ -3,11 +3,12 @@
 # Released layouts' fingerprints and their check
 # ----------------------------------------------------------------------------
 
-# The metal-only revision must start from exactly the base layers that were
+# A metal-only fix must start from exactly the base layers that were
 # released, so a rebuild's routed and final DEFs are compared with the
-# SHA-256 recorded at release 1.2 before the revision is applied.
+# SHA-256 recorded at the release before the fix is applied.
 RELEASE_DEFS    = $(ROUTED_DEF) $(FINAL_DEF)
-RELEASE_RECORD ?= runs/release_1_2.sha256
+RELEASE_NAME   ?= 1.3
+RELEASE_RECORD ?= runs/release_$(subst .,_,$(RELEASE_NAME)).sha256
 RELEASE_DIR     = $(CHECK_DIR)/release
 
 .PHONY: record-release-defs check-release-defs check-release-defs-fault
@@ -15,7 +16,7 @@ RELEASE_DIR     = $(CHECK_DIR)/release
 # Writes the record from the DEFs of this build. Run once, on the release
 # run's clean build, and commit the result.
 record-release-defs: $(RELEASE_DEFS)
-	@{ echo "# SHA-256 of release 1.2's routed and final DEFs, written by make record-release-defs"; \
+	@{ echo "# SHA-256 of release $(RELEASE_NAME)'s routed and final DEFs, written by make record-release-defs"; \
 	  cd $(PNR_DIR) && sha256sum $(notdir $(RELEASE_DEFS)); } > $(RELEASE_RECORD)
 	@cat $(RELEASE_RECORD)
 
@@ -41,15 +42,17 @@ check-release-defs-fault: $(RELEASE_DEFS)
 	@echo "DEF check caught the changed record"
 
 # ============================================================================
-# Own checks of the metal-only revision's layout
+# Own checks of a metal-only fix's layout
 # ============================================================================
 
 # The project's checks that the sign-off command does not make, run again on
-# the revision's layout, its views and its netlist, with the patched
-# testbench where a run needs one.
+# a metal-only fix's layout, its views and its netlist, with the patched
+# testbench where a run needs one. No fix is open, so make signoff calls
+# none of them.
 METAL_ECO_HANDOFF = HANDOFF_DB=$(METAL_ECO_DB) HANDOFF_DEF=$(METAL_ECO_DEF) HANDOFF_LAYOUT=$(METAL_ECO_GDS) \
                     HANDOFF_DIR=$(BUILD)/handoff_metal_eco HANDOFF_WORK=$(BUILD)/handoff_metal_eco_work
 METAL_ECO_BENCH   = $(ECO_SRC)/tb/dfe_model_pkg.sv $(ECO_SRC)/tb/dfe_engine_tb.sv
+METAL_ECO_DEFINES = $(shell python3 -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('$(ECO_DIR)/design.json'))['bench'].get('defines') or {}).items()))")
 METAL_ECO_LAYOUT  = $(CHECK_DIR)/metal_eco_layout
 METAL_ECO_IR      = $(BUILD)/signoff/dfe_engine_metal_eco/ir
 
@@ -95,36 +98,5 @@ check-handoff-metal-eco: $(METAL_ECO_DB) $(METAL_ECO_GDS)
 
 check-mbist-metal-eco: $(METAL_ECO_DB) $(METAL_ECO_GDS)
 	@$(MAKE) --no-print-directory check-mbist-final $(METAL_ECO_HANDOFF) GATE_DIR=$(BUILD)/gatesim_metal_eco \
-	  BENCH_FILES="$(METAL_ECO_BENCH)" MBIST_RUN=$(METAL_ECO_LAYOUT)/mbist
-
-# ============================================================================
-# Patched testbench on release 1.2
-# ============================================================================
-
-# The patched testbench, set by +revision=1 to expect release 1.2's
-# revision values, on release 1.2's final netlist: every old run must pass,
-# and the saturation run must fail, on the DROPS check.
-PREVIOUS_DIR = $(CHECK_DIR)/bench_release_1_2
-
-.PHONY: check-bench-release-1-2
-
-check-bench-release-1-2: $(GATE_NETLIST) $(MACRO_MODELS)
-	@$(MAKE) --no-print-directory eco-source > $(BUILD)/eco_source.log 2>&1 || { tail -5 $(BUILD)/eco_source.log; exit 1; }
-	@mkdir -p $(PREVIOUS_DIR)
-	@tests=$$(python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(ECO_DIR)/design.json'))['bench']['plusargs']))"); \
-	  test -n "$$tests" || { echo "no runs in $(ECO_DIR)/design.json"; exit 1; }; \
-	  failed=0; \
-	  for test in $$tests; do \
-	    $(MAKE) --no-print-directory gate-sim GATE_RUN=$(PREVIOUS_DIR)/$$test GATE_TEST=$$test \
-	      GATE_SOURCES="$(GATE_NETLIST) $(MACRO_MODELS) $(METAL_ECO_BENCH)" GATE_PLUSARGS=+revision=1 > /dev/null 2>&1; \
-	    log=$(PREVIOUS_DIR)/$$test/sim.log; status=$$(cat $(PREVIOUS_DIR)/$$test/sim.status 2>/dev/null); \
-	    seconds=$$(cat $(PREVIOUS_DIR)/$$test/sim.seconds 2>/dev/null); \
-	    if [ "$$test" = saturation ]; then \
-	      if [ "$$status" != 0 ] && grep -q "FAIL DROPS" $$log && grep -q "^BENCH FAIL" $$log && ! grep -qx "BENCH PASS" $$log; \
-	      then echo "fails as it must  $$test in $$seconds s"; grep -m 3 "FAIL" $$log; \
-	      else echo "FAIL  $$test did not fail on the DROPS check (exit $$status), log in $$log"; failed=1; fi; \
-	    else \
-	      if [ "$$status" = 0 ] && grep -qx "BENCH PASS" $$log; then echo "pass  $$test in $$seconds s"; \
-	      else echo "FAIL  $$test (exit $$status), log in $$log"; failed=1; fi; \
-	    fi; \
-	  done; test $$failed -eq 0
+	  BENCH_FILES="$(METAL_ECO_BENCH)" MBIST_RUN=$(METAL_ECO_LAYOUT)/mbist BENCH_DEFINES="$(METAL_ECO_DEFINES)" \
+	  BENCH_REVISION=$(patsubst EXPECTED_REVISION=%,%,$(filter EXPECTED_REVISION=%,$(METAL_ECO_DEFINES)))

@@ -30,13 +30,15 @@ eco-source:
 	done
 	python3 eco/eco_design.py $(ECO_SRC) $(ECO_DIR)/design.json
 
-# A copy of the RTL patch with one trailing context line changed, which
-# patch takes at its default fuzz, must stop the rule.
+# A copy of the first patch with the first context line of its first hunk
+# changed, which patch takes at its default fuzz, must stop the rule.
 eco-source-fault:
+	@test -n "$(ECO_PATCHES)" || { echo "no patch in eco/"; exit 1; }
 	@mkdir -p $(BUILD)/eco_fault
-	sed '/^ .*drop_gray <= drop_bin_next/s/drop_bin_next/drop_bin_last/' eco/rtl.patch > $(BUILD)/eco_fault/rtl.patch
-	@! cmp -s eco/rtl.patch $(BUILD)/eco_fault/rtl.patch || { echo "the damaged patch equals eco/rtl.patch"; exit 1; }
-	@if $(MAKE) --no-print-directory eco-source ECO_DIR=$(BUILD)/eco_fault/copy ECO_PATCHES=$(BUILD)/eco_fault/rtl.patch \
+	awk '/^@@/ { hunk = 1 } hunk && !done && /^ ./ { $$0 = $$0 " "; done = 1 } { print }' \
+	  $(firstword $(ECO_PATCHES)) > $(BUILD)/eco_fault/damaged.patch
+	@! cmp -s $(firstword $(ECO_PATCHES)) $(BUILD)/eco_fault/damaged.patch || { echo "the damaged patch equals the patch"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-source ECO_DIR=$(BUILD)/eco_fault/copy ECO_PATCHES=$(BUILD)/eco_fault/damaged.patch \
 	    > $(BUILD)/eco_fault/eco_source.log 2>&1; \
 	  then echo "eco-source took the damaged patch"; exit 1; fi
 	@grep "FAILED" $(BUILD)/eco_fault/eco_source.log

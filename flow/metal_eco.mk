@@ -22,7 +22,8 @@ metal-eco: $(METAL_ECO_DEF) $(METAL_ECO_GDS)
 # Stage and GDS
 # ============================================================================
 
-# The patch of release 1.2.1 on the final layout of release 1.2
+# A metal-only patch in eco/ on the final layout. No fix is open, so the
+# patch is absent and make signoff does not call the stage.
 $(eval $(call stamp_rule,8_metal_eco,flow/metal_eco.tcl $(METAL_PATCH) $(FLOW_COMMON) $(FINAL_DB)))
 $(METAL_ECO_DB) $(METAL_ECO_DEF) $(METAL_ECO_SPEF) $(METAL_ECO_RPT) &: private PNR_ENV += METAL_PATCH=$(METAL_PATCH)
 $(METAL_ECO_DB) $(METAL_ECO_DEF) $(METAL_ECO_SPEF) $(METAL_ECO_RPT) &: $(PNR_DIR)/8_metal_eco.inputs
