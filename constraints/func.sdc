@@ -9,8 +9,13 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ============================================================================
 
-create_clock -name clk     -period 1000.0  [get_ports clk]
-create_clock -name dig_clk -period 1066.7  [get_ports dig_clk]
+# Periods in ps. Another speed grade sets ::clk_period_ps and
+# ::dig_clk_period_ps before the file is read, and every bound below follows.
+set clk_period     [expr {[info exists ::clk_period_ps] ? $::clk_period_ps : 1000.0}]
+set dig_clk_period [expr {[info exists ::dig_clk_period_ps] ? $::dig_clk_period_ps : 1066.7}]
+
+create_clock -name clk     -period $clk_period     [get_ports clk]
+create_clock -name dig_clk -period $dig_clk_period [get_ports dig_clk]
 create_clock -name reg_clk -period 10000.0 [get_ports reg_clk]
 create_clock -name tap_tck -period 10000.0 [get_ports tap_tck]
 
@@ -141,11 +146,11 @@ set_input_delay {*}$tap_arrival  -min 0    [get_ports tap_trst_n]
 
 # The core reset is asserted at any time and released through synchronizers
 # in clk and dig_clk, so it is bounded by the shorter period, without hold.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {min($clk_period, $dig_clk_period)}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Digitizer reset, asynchronous assertion, released in dig_clk
-set_max_delay 1066.7 -ignore_clock_latency -from [get_ports dig_rst_n]
+set_max_delay $dig_clk_period -ignore_clock_latency -from [get_ports dig_rst_n]
 set_false_path -hold -from [get_ports dig_rst_n]
 
 # Register-port reset, asynchronous assertion, released in reg_clk
@@ -164,8 +169,9 @@ set_false_path -hold -from [get_ports tap_trst_n]
 # take it. A Gray-coded bus is bounded by its source period, so that no two
 # of its bits are in flight together, and by the destination period too;
 # every other crossing is bounded by the shorter of its two periods. Hold is
-# not checked, since the two clocks have no phase relation.
-set crossing_bound 1000.0
+# not checked, since the two clocks have no phase relation. Both fast periods
+# lie below the slow ones, so the shorter of them bounds every crossing.
+set crossing_bound [expr {min($clk_period, $dig_clk_period)}]
 
 # Digitizer side into clk
 # Gray write pointer into its synchronizer
