@@ -58,19 +58,15 @@ set_thread_count 4
 read_libraries $analysis_corners
 read_db $db_file
 
-# Both modes as the flow reads them once the tree stands. The functional
-# scenes keep the corner names.
+# Both modes as the flow reads them once the tree stands, by its own
+# procedure. The functional scenes keep the corner names.
 set ::clock_tree_built 1
-set_mode func
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_sdc -mode shift $::env(SHIFT_SDC)
+set ::corner_libs {}
 foreach corner $analysis_corners {
-  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  dict set ::corner_libs $corner [corner_libraries $corner]
 }
-set_mode shift
-set_propagated_clock [all_clocks]
-set_mode func
+source [need_file [file join [need_env CHECK_FLOW] modes.tcl]]
+read_modes
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -19,7 +19,7 @@ PNR_DIE     ?= 180.414 129.060
 # stage sources.
 PNR_ENV = DESIGN=$(TOP) PNR_RESULTS=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIE="$(PNR_DIE)" \
           ROUTED_REPAIR=$(ROUTED_REPAIR)
-FLOW_COMMON = flow/kit.tcl flow/setup.tcl $(PNR_SDC) $(SHIFT_SDC)
+FLOW_COMMON = flow/kit.tcl flow/setup.tcl flow/modes.tcl $(PNR_SDC) $(SHIFT_SDC)
 
 .PHONY: floorplan place flow-ci layout-image FORCE
 FORCE:

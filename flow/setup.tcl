@@ -59,22 +59,7 @@ if {[info exists from_stage]} {
   set_global_routing_layer_adjustment M2-M7 0.25
 }
 
-# Functional and shift modes, once the tree stands. Hold repair then covers
-# the shift paths too, which the functional constraints leave untimed where a
-# chain runs in dig_clk, reg_clk or tap_tck. The functional scenes keep the
-# corner names, so reports by corner stay functional.
-proc read_modes {} {
-  set_mode func
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  read_sdc -mode shift $::env(SHIFT_SDC)
-  foreach corner $::analysis_corners {
-    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner]
-  }
-  set_mode shift
-  set_propagated_clock [all_clocks]
-  set_mode func
-}
+source $flow_dir/modes.tcl
 
 # Every port that switches needs a buffer of its own. buffer_ports leaves
 # out the ports that case analysis holds (test_mode, scan_en) and the scan
