@@ -562,45 +562,31 @@ The views have the limits listed below.
                                            seen to annotate the nets.
    ======================================  ==================================================================
 
-7 Metal revision 1.2.1
-======================
+7 Revisions
+===========
 
-Release 1.2.1 changes release 1.2 on the metal masks alone, so a chip built
-with release 1.2's base layers takes it by new masks of the layers listed
-below. Every cell, fill and tap keeps its place, the pins and the outline
-are unchanged, and the abstract, the timing models and the power grid stay
-valid (specification, section 14).
+Release 1.3 is a new base. Its layout is built from a new synthesis of the
+RTL that carries release 1.2.1's change, so it needs all new masks, and its
+views replace those of every earlier release. Its outline, pins, bump grid,
+supply and port timing are those of release 1.2 (sections 2 to 5).
 
-.. table:: Masks of release 1.2.1
-
-   ======================  ===========================================================
-   Layers                  Change against release 1.2
-   ======================  ===========================================================
-   base layers             none
-   M1 to M5, V1 to V4      68 signal nets routed again, 826 um of wire on them
-   M6 to M9, V5 to V8      none (the power grid and every wire above M5 stay)
-   ======================  ===========================================================
-
-Software sees the changes listed below and nothing else. The ``DROPS``
+Software sees the items listed below and nothing else. The ``DROPS``
 register and the state word's field are described in `dfe_engine interface
-and register map`, sections 3.2 and 4, as patched for release 1.2.1.
+and register map`, sections 3.2 and 4.
 
-.. table:: What software sees in release 1.2.1
+.. table:: What software sees in each release
 
-   =============================  ======================  ======================
-   Item                           Release 1.2             Release 1.2.1
-   =============================  ======================  ======================
-   ``ID`` bits 7:0                0x01                    0x02
-   IDCODE version, bits 31:28     1                       2
-   ``DROPS`` bits 15:0 and 31:16  count modulo 2^16       stop at 0xFFFF until
-                                                          the reset that clears
-                                                          them
-   state word bits 63:48          input drops modulo      stop at 0xFFFF with
-                                  2^16                    ``DROPS`` bits 15:0
-   =============================  ======================  ======================
+   =============================  ==================  ==================  ==================
+   Item                           Release 1.2         Release 1.2.1       Release 1.3
+   =============================  ==================  ==================  ==================
+   ``ID`` bits 7:0                0x01                0x02                0x03
+   IDCODE version, bits 31:28     1                   2                   3
+   ``DROPS`` bits 15:0 and 31:16  count modulo 2^16   stop at 0xFFFF      stop at 0xFFFF
+   state word bits 63:48          modulo 2^16         stop with DROPS     stop with DROPS
+   =============================  ==================  ==================  ==================
 
-Software tells the two releases apart by ``ID`` bits 7:0 or by the IDCODE,
-and can take a count of 0xFFFF as at least 65,535 losses only from release
-1.2.1 on. ``make handoff-metal-eco`` builds the views of the revision's
-layout into ``build/handoff_metal_eco/`` as ``make handoff`` does for
-release 1.2, and ``make check-handoff-metal-eco`` checks them.
+Software tells the releases apart by ``ID`` bits 7:0 or by the IDCODE, and
+can take a count of 0xFFFF as at least 65,535 losses from release 1.2.1 on.
+Release 1.2.1 changed release 1.2 on M1 to M5 and V1 to V4 alone, so a chip
+built with release 1.2's base layers takes it by new masks of those layers.
+Its views are rebuilt at its commit (specification, section 14).

@@ -668,7 +668,34 @@ the latency differs from 17 or varies.
                      once and the domain working from the first edge after release
    mbist             March C- on all eight macros through the TAP, done no sooner
                      than 1,280 cycles
+   saturation        both ``DROPS`` counts and the state word's input drop field
+                     driven past 0xFFFF in 66,290 core cycles, ``dig_clk`` at twice
+                     the core's rate and ``mem_ready`` high one cycle in 129
    ================  ==============================================================
+
+The clock periods and the revision that a run expects are set as follows.
+
+.. table:: Testbench arguments
+
+   ======================  ==========  ==============================================
+   Argument                Default     Use
+   ======================  ==========  ==============================================
+   ``+period_ns=T``        1.0         core clock period in ns
+   ``+dig_period_ns=T``    1.0667      digitizer clock period in ns, except in the
+                                       throughput run (the core period) and the
+                                       saturation run (half the core period)
+   ``EXPECTED_REVISION``   none        define from the design file's bench entry,
+                                       the ID revision and IDCODE version of the
+                                       netlist under test
+   ``+revision=N``         the define  revision of an earlier release's netlist
+   ``+seed=N``             1           random seed
+   ======================  ==========  ==============================================
+
+Every run checks ``ID`` and the IDCODE at start-up against the expected
+revision and fails without one. The design file's define reaches the sign-off
+command's runs and every run that make starts on a netlist (the memory BIST,
+the power-virus stimulus and the planted faults), so no run carries the
+revision in its name.
 
 13 Spare cells
 ==============
@@ -925,101 +952,72 @@ spares, with 3,117 hold cells, 9,935.2 um2 of cell area, and +28.8 ps of
 setup and +16.2 ps of hold at sign-off (run 19). The spares leak 2 uW of its
 1.538 mW at SS.
 
-14 Metal-only revision 1.2.1
-============================
+14 Revisions and metal-only fixes
+=================================
 
-Release 1.2.1 carries out the first change request of the chip team on
-release 1.2's final layout, on the metal layers alone. Both counts of
-``DROPS`` stop at 0xFFFF instead of wrapping, the state word's input drop
-field stops with the input count, ID bits 7:0 read 0x02 and the IDCODE's
-version reads 2 (`dfe_engine interface and register map`, sections 3.2, 4
-and 5, as patched).
+``ID`` bits 7:0 and the IDCODE's version name the revision of the layout.
+Each bit comes from a pair of tie cells behind the wrapper
+``revision_field``, so that a fix can step the revision on the metal layers
+alone (section 13.4).
 
-14.1 Sources
-------------
+.. table:: Revisions
 
-The frozen RTL, testbench and scripts stay as they are, so that make
-rebuilds release 1.2. The change is a set of patches in ``eco/``, which
-``make eco-source`` applies at zero fuzz to a copy in ``build/eco/src``:
-``rtl.patch`` for the RTL and the interface document, and ``bench.patch``
-for the testbench, the SystemVerilog and Python models and the bench's run
-list. The patched RTL gates each count's enable by an all-ones compare, the
-input count in its own ``dig_clk`` domain, so that its Gray code still moves
-one bit at a time. The patched testbench takes the revision that it expects
-from ``+revision=N`` (2 by default) and adds the ``saturation`` run, which
-drives both counts past 0xFFFF in 66,290 core cycles with the digitizer
-clock at twice the core's and ``mem_ready`` high one cycle in 129.
+   ========  ========  ================  ===========================================
+   Release   Revision  Made on           Change
+   ========  ========  ================  ===========================================
+   1.2       1         base layers       spare cells and revision fields
+   1.2.1     2         M1 to M5, V1-V4   both ``DROPS`` counts stop at 0xFFFF
+   1.3       3         base layers       the change of 1.2.1 in the RTL
+   ========  ========  ================  ===========================================
 
-14.2 Patch on the layout
-------------------------
+14.1 The change of release 1.2.1
+--------------------------------
 
-In release 1.2's netlist each count's increment condition reaches the
-count's own logic at one cell, found by tracing the fan-in cones of the
-count's flops to the cells that feed no other logic. The input count keeps
-its value while the AND3 ``u_input_buffer/_1416_`` is high (no capture loss,
-no blocked word, out of reset), and the output count while
-``u_output_buffer/_04646_`` is high. The patch in ``eco/metal_patch.tcl``
-forces those hold terms high at 0xFFFF and leaves each cell's reset input
-alone, so that reset still clears a full count. Since the scan flops give QN,
-an OR4 on each nibble is high while some bit is 0, and a fifth OR4 joins
-them. A NAND2 of the inverted hold term and that OR4 is the hold term or
-the full count. The input count takes five OR4, two inverters and two NAND2
-gates, the output count five OR4, an inverter and a NAND2. The four
-revision bits that change move their nets to the other tie cell of their
-pair. The result is proved equal to the patched RTL (``make
-eco-equivalence-layout``).
-
-``flow/metal_eco.tcl`` takes for each gate the nearest free spare of its
-kind, measured to the pins that the gate joins, connects it, and routes the
-changed nets alone. Every other net is held as fixed wires during the
-route, and the changed nets are routed on M1 to M5, so that no cell moves
-and nothing on M6 to M9 or in the vias above M5 changes. ``make
-check-metal-eco`` compares the start and revision DEFs cell by cell and net
-by net, and its planted faults (a moved cell, a changed M7 wire, a changed
-M2 wire of an untouched net) must each fail it.
-
-The table lists the spares that the revision uses, with the distance from
-each to the centre of the pins that it joins.
-
-.. table:: Spares used by release 1.2.1
-
-   ===================  =================  =======  ==============  ========
-   Gate                 Spare              Master   Place (um)      Distance
-   ===================  =================  =======  ==============  ========
-   input_count_open_0   spare_g29_or4_2    OR4x1    (87.3, 126.4)   2.5 um
-   input_count_open_1   spare_g29_or4_4    OR4x1    (91.1, 124.7)   3.7 um
-   input_count_open_2   spare_g29_or4_1    OR4x1    (92.0, 125.8)   8.7 um
-   input_count_open_3   spare_g29_or4_3    OR4x1    (92.4, 126.1)   13.5 um
-   input_count_open     spare_g29_or4_0    OR4x1    (92.6, 126.4)   2.4 um
-   input_capture_loss   spare_g24_inv_5    INVx1    (68.6, 104.0)   6.8 um
-   input_capture_hold   spare_g24_nand2_1  NAND2x1  (69.3, 105.3)   11.3 um
-   input_blocked_loss   spare_g24_inv_4    INVx1    (67.2, 104.5)   11.7 um
-   input_blocked_hold   spare_g24_nand2_0  NAND2x1  (67.0, 105.8)   12.8 um
-   output_count_open_0  spare_g24_or4_0    OR4x1    (69.5, 106.4)   20.2 um
-   output_count_open_1  spare_g24_or4_1    OR4x1    (67.9, 107.7)   16.1 um
-   output_count_open_2  spare_g24_or4_4    OR4x1    (67.5, 107.5)   13.4 um
-   output_count_open_3  spare_g24_or4_3    OR4x1    (67.0, 106.9)   16.0 um
-   output_count_open    spare_g24_or4_2    OR4x1    (65.7, 105.6)   3.8 um
-   output_data_loss     spare_g26_inv_5    INVx1    (152.1, 103.7)  6.9 um
-   output_data_hold     spare_g25_nand2_2  NAND2x1  (113.2, 106.9)  8.9 um
-   ===================  =================  =======  ==============  ========
+Both counts of ``DROPS`` stop at 0xFFFF instead of wrapping, and the state
+word's input drop field stops with the input count (`dfe_engine interface
+and register map`, sections 3.2 and 4). Each count's enable is gated by an
+all-ones compare, the input count in its own ``dig_clk`` domain, so that its
+Gray code still moves one bit at a time into the core domain. Release 1.2.1
+made the change on release 1.2's final layout with 16 spare gates and four
+revision bits moved, 68 nets rerouted on M1 to M5 (picture below). Release
+1.3 carries it in the RTL, with revision 3, and its layout is built from a
+new synthesis with the spares, fence, floorplan, grid and flow settings of
+release 1.2.
 
 .. image:: metal_eco_spares.png
    :width: 900
    :alt: the spares used by release 1.2.1 in red and the moved revision tie cells in green, over the free spares in blue and the other cells in grey
 
-The picture is drawn by ``make doc/metal_eco_spares.png`` from the
-revision's layout.
+The picture was drawn by ``make doc/metal_eco_spares.png`` from release
+1.2.1's layout, at that release's commit.
 
-14.3 Sign-off
--------------
+14.2 Metal-only fixes
+---------------------
 
-The revision has its own configuration, ``signoff/dfe_engine_metal_eco.toml``,
-with the locked limits of the block, the patched design and its synthesized
-netlist, and a ``[frozen]`` table whose start is release 1.2's final layout.
-It keeps the base layers, pins, outline and ports, and the layers M6 to M9
-with the vias V5 to V8, and bounds the rerouted nets to the 68 whose pins
-the patch changes. ``make signoff`` also runs the project's scan, skew,
-SLVT, drop-per-rail, hold-cell and BIST checks on the revision's layout,
-and the patched testbench on release 1.2's netlist, where every old run must
-pass and the saturation run must fail on ``DROPS``.
+A fix on a released layout keeps the frozen RTL, testbench and scripts as
+they are, so that make rebuilds the release. Its RTL and test changes are
+patches in ``eco/``, which ``make eco-source`` applies at zero fuzz to a
+copy in ``build/eco/src``, with the design file's ``EXPECTED_REVISION``
+stepped in the bench patch. Its gates on spares and its revision bits are
+listed in ``eco/metal_patch.tcl``, by the cell and net names of the
+release's synthesis. ``flow/metal_eco.tcl`` connects each gate to a free
+spare of its kind, moves the revision bits to the other tie cell of their
+pair, and routes the changed nets alone on M1 to M5 while every other net is
+held. ``make check-metal-eco`` compares the start and fix DEFs cell by cell
+and net by net, and ``make eco-equivalence-layout`` proves the fix's layout
+equal to the patched RTL. The fix gets its own sign-off configuration, with
+locked limits of its own and a ``[frozen]`` table whose start is the
+release's final layout, and its release run first compares the rebuilt
+routed and final DEFs with the SHA-256 recorded at the release (``make
+check-release-defs``).
+
+No fix is open, so ``eco/`` holds no patch and ``make signoff`` calls none
+of these steps. They were last run on release 1.2.1, whose commit rebuilds
+them.
+
+The stage takes for each gate the nearest free spare of its kind, measured
+to the centre of the pins that the gate joins. In release 1.2.1 the output
+count's gates were thereby placed in three groups up to 85 um apart, with
+826 um of wire on the 68 nets. Choosing each spare by the wire that it adds,
+its inputs' sources and its loads included, would shorten those nets. This
+is open for the next fix.
