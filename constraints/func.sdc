@@ -126,7 +126,7 @@ set_output_delay {*}$tap_arrival -min 0    [get_ports tap_tdo]
 # Scan inputs reach only the first SI pin of each chain, which functional
 # mode never selects. They keep the shift mode's 40% share of the period, so
 # that those pins stay timed rather than unconstrained.
-set_input_delay {*}$core_arrival -max 400 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -max [expr {0.4 * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_arrival -min 0   [get_ports {scan_in[*]}]
 
 # ============================================================================
