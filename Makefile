@@ -66,6 +66,7 @@ $(VIEW_DIR)/%.lib: flow/macro_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.l
 -include flow/leakage.mk
 -include checks/release.mk
 -include flow/metal_eco.mk
+-include flow/grade.mk
 
 # ============================================================================
 # Documents
