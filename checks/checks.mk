@@ -20,9 +20,11 @@ CHECK_DIR    = $(BUILD)/checks
 # ============================================================================
 
 # A layout named outside the layout folder is read as it stands, without
-# its stage as a prerequisite.
+# its stage as a prerequisite. The placed targets are read after detailed
+# placement, because the global placer may leave a cell a fraction of a
+# micrometre over the keep-out's edge, which legalization then clears.
 FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
-PLACED_DEF    ?= $(PNR_DIR)/3_global_place.def
+PLACED_DEF    ?= $(PNR_DIR)/4_place.def
 FLOORPLAN_DB   = $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(FLOORPLAN_DEF)))
 PLACED_DB      = $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(PLACED_DEF)))
 

@@ -101,16 +101,17 @@ fails = "bench:run/test=reset_dig"
 
 # Finding 9. The floorplan check derives every rail's bump sites from the
 # die and requires each one to be fed, so the lost east VSS column fails its
-# bumps_VSS item. The build only brings the floorplan and the global
-# placement up to date, which are what the check reads.
+# bumps_VSS item. The build only brings the floorplan and the placement up
+# to date, which are what the check reads.
 [[fault]]
 name    = "east_vss_column_lost"
 patch   = "tests/cases/faults/09_east_vss_column_lost.patch"
-build   = "make build/pnr/1_floorplan.odb build/pnr/3_global_place.odb"
+build   = "make build/pnr/1_floorplan.odb build/pnr/4_place.odb"
 command = "make check-floorplan"
 says    = "FAIL  bumps_VSS"
 needs   = ["build/syn/dfe_engine.v",
            "build/pnr/1_floorplan.odb", "build/pnr/1_floorplan.def",
            "build/pnr/2_power_grid.odb",
-           "build/pnr/3_global_place.odb", "build/pnr/3_global_place.def"]
+           "build/pnr/3_global_place.odb", "build/pnr/3_global_place.def",
+           "build/pnr/4_place.odb", "build/pnr/4_place.def"]
 release = true
