@@ -7,10 +7,13 @@ reviewers who had no part in it, and a second set of cases was later worked
 through the plan by reading alone. The plan for release 1.2's spare cells
 and revision fields, and for release 1.2.1's metal-only change, was reviewed
 the same way against the design as signed off in release 1.1 (findings 15
-to 21). Each finding below gives the failing case,
-its severity, the fix in the specification, and the bench run or flow run
-that covers it. A finding stays open until that run exists and passes; the
-status column says where each one stands.
+to 21). The plan for a new base that carries release 1.2.1's change and for
+a 1.1 GHz grade was reviewed against release 1.2.1 (findings 22 to 28). It
+was then split: the new base is release 1.3, and findings 22 and 26 to 28
+belong to the grade, which follows on release 1.3's testbench. Each finding
+below gives the failing case, its severity, the fix in the specification,
+and the bench run or flow run that covers it. A finding stays open until
+that run exists and passes; the status column says where each one stands.
 
 1 Findings
 ==========
@@ -116,8 +119,8 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - The one ``dig_clk`` drop counter feeds both DROPS bits 15:0 and the state word's bits 63:48, so a count saturated at its source also stops the state word's field, and "nothing else changes" cannot hold.
      - serious
      - The change request states that the state word's input drop field is the same count and stops with it. The patch brings the model and the interface's state-word table along. The count saturates in ``dig_clk`` with its hold term forced at 0xFFFF, so the Gray-coded crossing still changes one bit at a time.
-     - saturation (patched testbench)
-     - passes on the patched RTL and on the revision's netlist (run 18)
+     - saturation
+     - passes on the patched RTL and on the revision's netlist (run 18), and in the base from release 1.3 on the RTL and the final netlist (run 23)
    * - 16
      - The scan checks count every scan flop that is not on one chain, and the floorplan check wants chained flops equal to scan flops, so the 41 spare flops off the chains fail them.
      - serious
@@ -154,15 +157,60 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - Both counts pass 0xFFFF in one run of 66,290 core cycles, with the digitizer clock at twice the core's and ``mem_ready`` high one cycle in 129. The output count is the bound, at one lost word a cycle.
      - saturation; bench time in the run record
      - 1.5 s in the bench's simulator, 22 s on the gate-level netlist (run 18)
+   * - 22
+     - A spare NAND2 and inverter cost 31 ps beside the logic and about 3.7 ps/um. At 909 ps the input drop count and the register file's read data keep about 45 to 53 ps, so their reach falls to 4 to 6 um, and release 1.2.1's own gates for the input count, 2.4 to 13.5 um away, would miss the period.
+     - serious
+     - For the 1.1 GHz grade: the reach is derived for each register class at 909 ps, the group pitch is set from a named class within a stated area share, and each class is given the grade at which a metal fix can reach it, or a tighter flow target, or is stated as a base-layer fix.
+     - the class slack table at 909 ps (run 21); ``make spare-reach`` at 909 ps on the grade's layout
+     - open until the 1.1 GHz grade; the slack of each class at 909 ps is measured on release 1.3 (run 21)
+   * - 23
+     - Every run checks ``ID`` and the IDCODE with revision 2 by default, and the BIST run on the final netlist and the power-virus stimulus pass no revision, so on a base at revision 3 both fail and no stimulus is delivered. A ``+revision=3`` in the design file's run list would rename the runs that the planted faults name.
+     - serious
+     - The bench's expected revision is the define ``EXPECTED_REVISION`` of the design file's bench entry, which the sign-off command and every make run on a netlist pass to the simulator. ``+revision=N`` names an earlier release's netlist. Run names are unchanged.
+     - RUN lines of ``make stimulus`` and ``make check-mbist-final`` on the 1.3 netlist; ``check-revision-fault``; faults 10 of 10 in the release run
+     - passes: both runs read revision 3 and pass, the run told to expect revision 2 fails on ``ID`` and the IDCODE (runs 22 and 23)
+   * - 24
+     - The digitizer period is 1.0667 ns in every run but throughput and saturation, and ``+period_ns`` sets the core clock alone, so a workload at 0.909 ns carries words on 85% of core cycles instead of 93.75%, and the grade's power is about 4% low.
+     - moderate
+     - The bench takes ``+dig_period_ns`` with the 1.0667 ns default. Throughput and saturation keep their own rule.
+     - workload at both grades' clocks, with power (run 21)
+     - passes: both workloads pass, and power rises from 33.95 to 37.19 mW at TT without the register files (run 21)
+   * - 25
+     - With the patches merged, ``make eco-source`` stops at "no patch in eco/", and the metal patch names release 1.2's synthesized cells, which a new synthesis renames.
+     - moderate
+     - The patches, the metal patch and the metal-only configuration leave the base with the change. The generic stage and its checks stay, idle, and ``make signoff`` no longer calls them or the DEF check of release 1.2 (specification, section 14.2).
+     - the README's status and the release 1.3 run, which does not call the stage
+     - passes (run 23)
+   * - 26
+     - The limits of the fast grade keep 2.4% at workload power, which gives the block the whole 3% at 1.25 times and leaves the chip path nothing.
+     - moderate
+     - None to the limits. The bumps over the block are its only feed points and the block is the only on-die level between them and the cells, so the requirement's 3% at 1.25 times is the block's. The integration notes keep the measured headroom for the chip team.
+     - ``check-ir-rails`` at 1.25 times the 1.1 GHz grade's power
+     - open until the 1.1 GHz grade
+   * - 27
+     - The shared configuration bounds cell area at 10,470 um2 and power at 54.9 mW, release 1.1's recovery goals. The 1.1 GHz grade's workload power is about 58.6 mW, and a layout closed at 1.1 GHz takes more area.
+     - moderate
+     - For the 1.1 GHz grade: goals per grade, with the speed trade's budgets in place of release 1.1's goals and the reason, and the grade's power reported and bounded by its drop.
+     - ``signoff validate`` on every configuration and each configuration's goals in the grade's release run
+     - open until the 1.1 GHz grade; the power at both grades is measured on release 1.3 (run 21)
+   * - 28
+     - 41 clk chains of at most 270 flops leave room for about 250 flops. Retiming two prefix levels adds about 256, and the scan stage would then ask for 45 scan ports against the 44 on the fixed pin list.
+     - minor
+     - For the 1.1 GHz grade: clk chains may grow to the requirement's 300 flops (12,300 flops on 41 chains), and retiming is bounded by it.
+     - the scan stage and ``check-scan`` on every retimed run
+     - open until the 1.1 GHz grade
 
 2 Status
 ========
 
 A status of "passes" means that the named testbench runs passed in the
 sign-off command's bench and gate-level checks, or that the named own check
-or sign-off check passed. The release run of release 1.2.1 (run 20) ran
-all of them again from a clean checkout, on the routed, final and revision
-layouts, and each passed there.
+or sign-off check passed. The release run of release 1.3 (run 23) ran the
+testbench runs and own checks of the base again from a clean checkout, on
+the routed and final layouts, and each passed there. The steps that concern
+release 1.2.1's revision layout (findings 15 to 21: its layout checks, the
+DEF check and the patched testbench on release 1.2) were last run in the
+release run of release 1.2.1 (run 20) and are not part of release 1.3.
 
 3 Planted faults
 ================
@@ -172,8 +220,8 @@ and the sign-off's faults check requires that the run covering it fails
 there. The patches are in ``tests/cases/faults/`` and the entries in
 ``signoff/dfe_engine_faults.toml``. The table lists the fault of each
 finding and the testbench run or check that caught it, first in run 9 and
-last in the release run of release 1.2.1 (run 20). The fault of finding 9 needs
-the floorplan and global placement, so it runs only in a release run.
+last in the release run of release 1.3 (run 23). The fault of finding 9 needs
+the floorplan and placement, so it runs only in a release run.
 
 .. table:: Planted faults
 
