@@ -116,3 +116,14 @@ the planted fault of finding 9 builds the placement before its check. A run
 of that fault by hand on a copy of this build printed ``FAIL  bumps_VSS  6
 sites, 4 fed, 36 feed points`` as before. Release 1.2's global placement had
 no cell over the edge, so the earlier releases passed the same check.
+
+5 Idle metal-only steps
+=======================
+
+The fault of ``make eco-source`` now damages the first context line of the
+first patch in ``eco/``, since release 1.2.1's RTL patch, which it used to
+edit, has left the base. With no patch in ``eco/`` it stops at "no patch in
+eco/". It was run on a copy of release 1.2.1's checkout with the new rule,
+where it refused the damaged ``bench.patch`` (``Hunk #1 FAILED at 89``) and
+the undamaged patches still applied. The other metal-only steps were not
+run in this release.
