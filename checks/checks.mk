@@ -26,9 +26,9 @@ CHECK_DIR    = $(BUILD)/checks
 FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
 PLACED_DEF    ?= $(PNR_DIR)/4_place.def
 FLOORPLAN_DB   = $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(FLOORPLAN_DEF)))
-PLACED_DB      = $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(PLACED_DEF)))
+PLACED_CHECK_DB = $(patsubst %.def,%.odb,$(filter $(PNR_DIR)/%,$(PLACED_DEF)))
 
-check-floorplan: $(FLOORPLAN_DB) $(PLACED_DB)
+check-floorplan: $(FLOORPLAN_DB) $(PLACED_CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_ENV) CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) \
 	  timeout 600 $(OPENROAD) -no_splash -exit checks/floorplan_check.tcl > $(CHECK_DIR)/floorplan.log 2>&1 \
@@ -41,7 +41,7 @@ check-floorplan: $(FLOORPLAN_DB) $(PLACED_DB)
 
 # The same check on a copy with one input macro turned and one digitizer pin
 # moved to the north edge must fail on exactly those two items.
-check-floorplan-fault: $(PLACED_DB)
+check-floorplan-fault: $(PLACED_CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
 	python3 checks/damage_def.py $(PLACED_DEF) $(CHECK_DIR)/damaged.def
 	$(CHECK_ENV) CHECK_STAGE=placed CHECK_DEF=$(CHECK_DIR)/damaged.def \
