@@ -130,3 +130,21 @@ passed, with no violation beyond the stock block's.
 Windows are named (column, row) from the southwest corner, 19 columns of
 9.5 um and 13 rows of 9.9 um, by the window that holds most of a drawn
 window's shapes. The 23 windows that no seed drew were not checked.
+
+4 Continuous integration
+========================
+
+A continuous-integration run on a fresh clone of commit 943601c, with an
+empty home folder, failed its placed equivalence proof at once:
+
+::
+
+   sha256sum: build/pnr/4_place.odb: No such file or directory
+   === equivalence-placed: FAIL in 1 s
+
+The floorplan check's placed database, now the detailed placement, was
+named ``PLACED_DB`` in the checks' make file, the name of the equivalence
+proof's database, so the proof's recipe took ``4_place.odb``, which CI does
+not build. ``make signoff`` does not run that proof, so the release run was
+not affected. The floorplan check's variable was renamed, and the proof
+reads the global placement again.
