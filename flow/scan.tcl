@@ -449,8 +449,8 @@ proc scan::enable_tree {} {
 # ----------------------------------------------------------------------------
 
 # Scan pins and gate inputs that a net reaches through buffers and
-# inverters, which placement's repair may have put on a link. The cells
-# passed are kept in link_buffers.
+# inverters, clock inverters included, which placement's repair may have put
+# on a link. The cells passed are kept in link_buffers.
 proc scan::link_loads {net} {
   variable link_buffers
   set found {}
@@ -467,7 +467,7 @@ proc scan::link_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {($pin eq "SI" && ![spare $inst]) || [string match scan_out_gate_* [$inst getName]]} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         dict set link_buffers [$inst getName] 1
         lappend pending [[$inst findITerm Y] getNet]
       }
