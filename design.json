@@ -78,7 +78,7 @@
     ],
     "inc": [],
     "defines": {
-      "EXPECTED_REVISION": "3"
+      "EXPECTED_REVISION": "4"
     },
     "data": [],
     "seconds": 40,

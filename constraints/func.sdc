@@ -145,7 +145,8 @@ set_input_delay {*}$tap_arrival  -max 4000 [get_ports tap_trst_n]
 set_input_delay {*}$tap_arrival  -min 0    [get_ports tap_trst_n]
 
 # The core reset is asserted at any time and released through synchronizers
-# in clk and dig_clk, so it is bounded by the shorter period, without hold.
+# in clk, dig_clk and reg_clk, so it is bounded by the shortest period,
+# without hold.
 set_max_delay [expr {min($clk_period, $dig_clk_period)}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -233,8 +234,8 @@ set_max_delay $crossing_bound -ignore_clock_latency \
 set_false_path -hold \
     -from [get_cells {u_register_file/access_done*}] -to [get_cells {u_register_port/u_sync_done.stage*}]
 
-# Read data, held until the request falls and taken in reg_clk only behind
-# the synchronized completion
+# Read data, held from the completion until the next access, across a core
+# reset, and taken in reg_clk only behind the synchronized completion
 set_max_delay $crossing_bound -ignore_clock_latency \
     -from [get_cells {u_register_file/access_rdata*}] -to [get_cells {u_register_port/rdata*}]
 set_false_path -hold \

@@ -5,7 +5,6 @@
 
 module clock_switch (
   input  logic functional_clk,
-  input  logic functional_rst_sync_n,
   input  logic bist_clk,
   input  logic bist_rst_sync_n,
   input  logic select_bist,
@@ -22,14 +21,13 @@ module clock_switch (
 
   // Each side turns on only after the other side's enable has been seen low
   // through its own synchronizer, so the two gated clocks never overlap.
+  // The functional side takes no reset, so that the write clock runs through
+  // a core reset and serves the first write after it. The core reset clears
+  // the select and the BIST side, which turns the functional side on within
+  // two edges.
   always_ff @(posedge functional_clk) begin
-    if (!functional_rst_sync_n) begin
-      functional_meta   <= 1'b0;
-      functional_enable <= 1'b0;
-    end else begin
-      functional_meta   <= !select_bist && !bist_enable;
-      functional_enable <= functional_meta;
-    end
+    functional_meta   <= !select_bist && !bist_enable;
+    functional_enable <= functional_meta;
   end
 
   always_ff @(posedge bist_clk) begin

@@ -53,6 +53,7 @@ module dfe_engine #(
   logic core_rst_async_n;
   logic core_rst_sync_n;
   logic core_dig_rst_sync_n;
+  logic core_reg_rst_async_n;
   logic dig_rst_sync_n;
   logic reg_rst_async_n;
   logic reg_rst_sync_n;
@@ -73,6 +74,15 @@ module dfe_engine #(
     .test_mode   (test_mode),
     .rst_async_n (),
     .rst_sync_n  (core_dig_rst_sync_n)
+  );
+
+  // core reset as the register port sees it, asserted at once
+  reset_sync u_reset_core_reg (
+    .clk         (reg_clk),
+    .rst_in_n    (rst_n),
+    .test_mode   (test_mode),
+    .rst_async_n (core_reg_rst_async_n),
+    .rst_sync_n  ()
   );
 
   reset_sync u_reset_dig (
@@ -107,13 +117,12 @@ module dfe_engine #(
   logic bist_hold;
 
   clock_switch u_clock_switch (
-    .functional_clk        (dig_clk),
-    .functional_rst_sync_n (core_dig_rst_sync_n),
-    .bist_clk              (clk),
-    .bist_rst_sync_n       (core_rst_sync_n),
-    .select_bist           (bist_hold),
-    .test_mode             (test_mode),
-    .switched_clk          (input_macro_wclk)
+    .functional_clk  (dig_clk),
+    .bist_clk        (clk),
+    .bist_rst_sync_n (core_rst_sync_n),
+    .select_bist     (bist_hold),
+    .test_mode       (test_mode),
+    .switched_clk    (input_macro_wclk)
   );
 
   // ----------------------------------------------------------------------------
@@ -234,23 +243,23 @@ module dfe_engine #(
   logic [31:0] access_rdata;
 
   register_port u_register_port (
-    .reg_clk         (reg_clk),
-    .reg_rst_sync_n  (reg_rst_sync_n),
-    .reg_rst_async_n (reg_rst_async_n),
-    .reg_req         (reg_req),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
-    .clk             (clk),
-    .rst_sync_n      (core_rst_sync_n),
-    .access_request  (access_request),
-    .access_write    (access_write),
-    .access_address  (access_address),
-    .access_data     (access_data),
-    .access_done     (access_done),
-    .access_rdata    (access_rdata)
+    .reg_clk          (reg_clk),
+    .reg_rst_sync_n   (reg_rst_sync_n),
+    .reg_rst_async_n  (reg_rst_async_n),
+    .core_rst_async_n (core_reg_rst_async_n),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .clk              (clk),
+    .access_request   (access_request),
+    .access_write     (access_write),
+    .access_address   (access_address),
+    .access_data      (access_data),
+    .access_done      (access_done),
+    .access_rdata     (access_rdata)
   );
 
   register_file #(

@@ -70,13 +70,14 @@ module input_buffer (
     .q          (read_gray_dig)
   );
 
-  // capture register
+  // A word taken at the last edge of a core reset is not written, because
+  // the core reset still holds the write side at that edge.
   always_ff @(posedge dig_clk) begin
     if (!dig_rst_sync_n) begin
       capture_valid <= 1'b0;
       capture_data  <= '0;
     end else begin
-      capture_valid <= dig_valid;
+      capture_valid <= dig_valid && core_dig_rst_sync_n;
       capture_data  <= dig_data;
     end
   end

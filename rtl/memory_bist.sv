@@ -54,12 +54,18 @@ module memory_bist (
   logic        step_end;
   logic        address_end;
 
+  // The start synchronizer and its edge detector run through a core reset,
+  // so that a start that arrives during the reset is spent there and ignored.
   sync_2ff #(.WIDTH(1)) u_sync_start (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (1'b1),
     .d          (start_request),
     .q          (start_sync)
   );
+
+  always_ff @(posedge clk) begin
+    start_seen <= start_sync;
+  end
 
   // March C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0
   assign element_reads  = element != 3'd0;
@@ -80,7 +86,6 @@ module memory_bist (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state        <= IDLE;
-      start_seen   <= 1'b0;
       bist_hold    <= 1'b0;
       wait_count   <= '0;
       element      <= '0;
@@ -88,7 +93,6 @@ module memory_bist (
       bist_address <= '0;
       done         <= 1'b0;
     end else begin
-      start_seen <= start_sync;
       case (state)
         IDLE : begin
           if (start_sync && !start_seen && !done) begin

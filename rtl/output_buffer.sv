@@ -278,6 +278,7 @@ module output_buffer (
   logic         port_valid_delayed;
   logic         head_valid;
   logic         head_valid_delayed;
+  logic         head_offered;
   logic         taken_late;
   logic         head_last;
   logic [319:0] head_word;
@@ -318,6 +319,11 @@ module output_buffer (
   assign head_word  = taken_late ? next_word : stay_word;
   assign head_last  = taken_late ? next_last : stay_last;
   assign head_valid = taken_late ? |(ring_valid_late & ring_head_next) : |(ring_valid_late & ring_head_late);
+
+  // The BIST lands its read data in ring entry 0, so while it holds the
+  // datapath the ring offers no word. The port register still hands over
+  // the word that it holds.
+  assign head_offered = head_valid && !bist_hold;
 
   // room for the word in flight and one more, whatever mem_ready does
   assign room_stay  = read_landing ? !(ring_valid_late[0] && ring_valid_late[1] || ring_valid_late[0] && ring_valid_late[2] || ring_valid_late[1] && ring_valid_late[2]) : !(&ring_valid_late);
@@ -395,7 +401,7 @@ module output_buffer (
       mem_data   <= '0;
       mem_last   <= 1'b0;
     end else if (port_load) begin
-      port_valid <= head_valid;
+      port_valid <= head_offered;
       mem_data   <= head_word;
       mem_last   <= head_last;
     end

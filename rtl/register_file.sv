@@ -52,7 +52,7 @@ module register_file #(
   localparam logic [7:0]  ADDRESS_TAP         = 8'h08;
 
   localparam logic [23:0] ID_FIXED            = 24'hDFE000 | 24'(SPECULATED_TAPS);
-  localparam logic [7:0]  ID_REVISION         = 8'h03;
+  localparam logic [7:0]  ID_REVISION         = 8'h04;
   localparam logic [9:0]  CONTROL_RESET       = 10'b0001_0001_11;
   localparam logic [23:0] COEF_RESET          = 24'h00_40_00;
 
@@ -139,17 +139,23 @@ module register_file #(
     end
   end
 
-  // The read data stay constant while access_done is 1, because the
-  // register port samples them in its own clock domain.
+  // The core reset sets the completion, so that a request still up from
+  // before the reset is not carried out until it has been seen low.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      access_done  <= 1'b0;
-      access_rdata <= '0;
+      access_done <= 1'b1;
     end else if (access_start) begin
-      access_done  <= 1'b1;
-      access_rdata <= access_write ? 32'd0 : read_value;
+      access_done <= 1'b1;
     end else if (!access_request) begin
-      access_done  <= 1'b0;
+      access_done <= 1'b0;
+    end
+  end
+
+  // The read data take no reset, because the register port may still be
+  // taking them when a core reset comes. They change only at the next access.
+  always_ff @(posedge clk) begin
+    if (access_start) begin
+      access_rdata <= access_write ? 32'd0 : read_value;
     end
   end
 

@@ -7,6 +7,7 @@ module register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_sync_n,
   input  logic        reg_rst_async_n,
+  input  logic        core_rst_async_n,
 
   // host
   input  logic        reg_req,
@@ -18,7 +19,6 @@ module register_port (
 
   // core side
   input  logic        clk,
-  input  logic        rst_sync_n,
   output logic        access_request,
   output logic        access_write,
   output logic [7:0]  access_address,
@@ -35,25 +35,36 @@ module register_port (
   // request fields, frozen while the request is up
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_sync_n) begin
-      request        <= 1'b0;
       access_write   <= 1'b0;
       access_address <= '0;
       access_data    <= '0;
-    end else if (!request) begin
-      if (reg_req && !done_sync) begin
-        request        <= 1'b1;
-        access_write   <= reg_we;
-        access_address <= reg_addr;
-        access_data    <= reg_wdata[23:0];
-      end
-    end else if (!reg_req && done_sync) begin
-      request <= 1'b0;
+    end else if (!request && reg_req) begin
+      access_write   <= reg_we;
+      access_address <= reg_addr;
+      access_data    <= reg_wdata[23:0];
     end
   end
 
+  // The request falls at the acknowledge, or when the core reset is seen,
+  // and rises again for an access not yet acknowledged once the core is up
+  // and its completion has cleared. The core reset falls here between
+  // reg_clk edges, so only these two flops take it, and no enable of the
+  // request fields or the read data.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_sync_n) begin
+      request <= 1'b0;
+      ack     <= 1'b0;
+    end else begin
+      request <= core_rst_async_n && !done_sync && (request || reg_req && !ack);
+      ack     <= reg_req && (ack || request && done_sync && core_rst_async_n);
+    end
+  end
+
+  // A core reset leaves this synchronizer running, so that the core sees the
+  // request as it stands when the reset ends.
   sync_2ff #(.WIDTH(1)) u_sync_request (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (1'b1),
     .d          (request),
     .q          (access_request)
   );
@@ -65,24 +76,15 @@ module register_port (
     .q          (done_sync)
   );
 
-  // Read data are stable in the core while access_done is 1, so they are
-  // taken when the synchronized acknowledge arrives.
+  // The core holds its read data from the completion until the next access,
+  // so they are taken with the synchronized completion.
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_sync_n) begin
-      ack   <= 1'b0;
-      rdata <= '0;
-    end else if (request && done_sync && reg_req) begin
-      ack   <= 1'b1;
-      if (!ack) begin
-        rdata <= access_rdata;
-      end
-    end else begin
-      ack   <= 1'b0;
-      rdata <= '0;
+    if (request && done_sync) begin
+      rdata <= access_rdata;
     end
   end
 
   assign reg_ack   = ack && reg_rst_async_n;
-  assign reg_rdata = rdata & {32{reg_rst_async_n}};
+  assign reg_rdata = rdata & {32{reg_ack}};
 
 endmodule

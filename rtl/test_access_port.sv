@@ -24,7 +24,7 @@ module test_access_port (
   localparam logic [3:0]  MBIST_CONTROL  = 4'b1000;
   localparam logic [3:0]  MBIST_STATUS   = 4'b1001;
   localparam logic [27:0] IDCODE_FIXED   = 28'hDFE_0001;
-  localparam logic [3:0]  IDCODE_VERSION = 4'h3;
+  localparam logic [3:0]  IDCODE_VERSION = 4'h4;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'h0,

@@ -83,8 +83,9 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_reset_core.release_meta", "u_reset_core.release_stage",
-          "u_reset_core_dig.release_meta", "u_reset_core_dig.release_stage"]
-reason = "core reset port into its synchronizers in clk and dig_clk"
+          "u_reset_core_dig.release_meta", "u_reset_core_dig.release_stage",
+          "u_reset_core_reg.release_meta", "u_reset_core_reg.release_stage"]
+reason = "core reset port into its synchronizers in clk, dig_clk and reg_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -142,7 +143,7 @@ reason = "request fields held in reg_clk while the request is up, taken in clk o
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_file.access_rdata"]
-reason = "read data held in clk until the request falls, taken in reg_clk only behind the synchronized completion"
+reason = "read data held in clk from the completion until the next access, across a core reset, and taken in reg_clk only behind the synchronized completion"
 
 [[crossing]]
 scheme = "static"
