@@ -126,7 +126,7 @@ module dfe_engine_tb;
     board.seed_random(seed);
 
     // The design file gives the revision of the netlist under test, and
-    // +revision=N names an earlier release's (1 for 1.2, 2 for 1.2.1).
+    // +revision=N names an earlier release's (1 for 1.2, 2 for 1.2.1, 3 for 1.3).
 `ifdef EXPECTED_REVISION
     revision = `EXPECTED_REVISION;
 `endif
@@ -181,7 +181,7 @@ module dfe_engine_tb;
 
   function automatic realtime next_dig_edge(realtime after);
     longint m;
-    m = longint'((after - dig_phase) / dig_period) + 1;
+    m = longint'($floor((after - dig_phase) / dig_period));
     while (dig_phase + m * dig_period <= after) m++;
     return dig_phase + m * dig_period;
   endfunction
@@ -284,6 +284,20 @@ module dfe_engine_tb;
       else if (reg_ack === 1'b0 && reg_rdata !== 32'd0)
         board.fail($sformatf("reg_rdata is %08h while reg_ack is 0", reg_rdata));
     end
+  end
+
+  // Only reg_rst_n takes reg_ack away while reg_req is 1
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (judging && reg_rst_n === 1'b1 && reg_ack === 1'b1 && reg_req !== 1'b1)
+      board.fail("reg_ack rose while reg_req was 0");
+  end
+
+  always @(negedge reg_ack) begin
+    if (judging && reg_rst_n === 1'b1 && reg_req === 1'b1)
+      board.fail("reg_ack fell while reg_req was still 1");
   end
 
   // ==========================================================================
@@ -596,13 +610,39 @@ module dfe_engine_tb;
     board.reset_epoch();
   endtask
 
+  // Block 0 starts with the word of the fifth dig_clk edge after the release.
+  // Words not delivered before the reset and words of the first four edges
+  // are lost uncounted. In test mode the reset acts at the first edge, and
+  // words of the first five edges may be lost.
   task automatic core_reset_release();
     realtime from;
+    realtime fifth_edge;
     rst_n = 1'b1;
     from = (board.input_pointer < board.sent_word.size()) ? board.sent_time[board.input_pointer] : $realtime - 1000.0;
+    fifth_edge = $realtime;
+    repeat (5) fifth_edge = next_dig_edge(fifth_edge);
     board.window_from.push_back(from);
-    board.window_to.push_back($realtime + 5.5 * dig_period);
     board.window_counted.push_back(1'b0);
+    if (test_mode === 1'b1) begin
+      board.window_to.push_back($realtime + 5.5 * dig_period);
+    end else begin
+      board.window_to.push_back(fifth_edge - 0.25 * dig_period);
+      board.epoch_edge = fifth_edge;
+      board.epoch_from = fifth_edge - 0.25 * dig_period;
+    end
+  endtask
+
+  realtime core_reset_fall;
+  realtime core_reset_end;
+
+  // The reset ends at the fourth clk edge after rst_n rises
+  task automatic core_reset_pulse(real width);
+    core_reset_assert();
+    core_reset_fall = $realtime;
+    #(width);
+    core_reset_release();
+    repeat (4) @(posedge clk);
+    core_reset_end = $realtime;
   endtask
 
   // ==========================================================================
@@ -833,7 +873,115 @@ module dfe_engine_tb;
     wait_blocks(4);
     ready_mode = READY_RANDOM;
     wait_blocks(2);
+
+    // Restarts in continuous traffic, rst_n rising at six phases of dig_clk
+    ready_mode = READY_HIGH;
+    for (int r = 0; r < 6; r++) begin
+      released = next_dig_edge($realtime + 20.0) + (0.12 + 0.15 * r) * dig_period;
+      #(released - 5.0 - $realtime);
+      core_reset_assert();
+      #(released - $realtime);
+      core_reset_release();
+      wait_blocks(1);
+    end
     drain_and_check();
+
+    // Core reset swept across a CONTROL read, then across an ID read
+    for (int k = 0; k < 12; k++)
+      read_across_core_reset(REG_CONTROL, 12.0 + 3.0 * k, 0.15 + 0.06 * k,
+                             32'h0000_0800 | (32'(k) << 4) | 32'(k % 4));
+    for (int k = 0; k < 6; k++)
+      read_across_core_reset(REG_ID, 28.0 + 1.7 * k, 0.2 + 0.12 * k, 32'h0000_0C42 | (32'(k) << 4));
+
+    // Core reset while reg_req is held after the acknowledge of a write
+    held_write_across_core_reset(12.3, 5.0, 32'h0000_0A52);
+    held_write_across_core_reset(29.6, 7.3, 32'h0000_0BE1);
+    held_write_across_core_reset(47.2, 10.0, 32'h0000_0C73);
+    held_write_across_core_reset(63.4, 6.1, 32'h0000_0D30);
+  endtask
+
+  // A read that a core reset meets, then a write of CONTROL raised as soon
+  // as reg_ack is seen low, and its read-back. The read must return the
+  // value from before the reset if reg_ack rose before rst_n fell, and the
+  // reset value if reg_ack rose more than one reg_clk period after the reset
+  // ended. An acknowledge between the two may belong to either side of the
+  // reset, so either value passes there, and no other.
+  task automatic read_across_core_reset(logic [7:0] address, real delay, real phase, logic [31:0] next_control);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] reset_value;
+    old_value   = (address == REG_ID) ? id_value : board.control_value;
+    reset_value = (address == REG_ID) ? id_value : CONTROL_RESET;
+
+    // rst_n low for five clk cycles, from the given phase of clk
+    @(negedge reg_clk);
+    fork
+      reg_access(1'b0, address, 32'd0, value, 1'b1);
+      begin
+        #(delay);
+        @(posedge clk);
+        #(phase * clk_period);
+        core_reset_pulse(5.0 * clk_period);
+      end
+    join
+
+    if (value !== old_value && value !== reset_value)
+      board.fail($sformatf("read of address %02h across a core reset (rst_n low from %0.3f ns) returns %08h, neither %08h from before the reset nor %08h after it",
+                           address, core_reset_fall, value, old_value, reset_value));
+    else if (ack_rise_time < core_reset_fall && value !== old_value)
+      board.fail($sformatf("read of address %02h acknowledged at %0.3f ns, before rst_n fell at %0.3f ns, returns %08h, expected %08h",
+                           address, ack_rise_time, core_reset_fall, value, old_value));
+    else if (ack_rise_time > core_reset_end + REG_PERIOD && value !== reset_value)
+      board.fail($sformatf("read of address %02h acknowledged at %0.3f ns, after the core reset ended at %0.3f ns, returns %08h, expected the reset value %08h",
+                           address, ack_rise_time, core_reset_end, value, reset_value));
+
+    reg_access(1'b1, REG_CONTROL, next_control, value, 1'b1);
+    reg_expect(REG_CONTROL, next_control, "CONTROL written after a read across a core reset");
+  endtask
+
+  // A write of CONTROL acknowledged before a core reset, with reg_req held
+  // for 80 ns after reg_ack. The reset clears the write, which is not
+  // carried out again.
+  task automatic held_write_across_core_reset(real delay, real width, logic [31:0] data);
+    int waited;
+    bit dropped;
+    @(negedge reg_clk);
+    reg_we    = 1'b1;
+    reg_addr  = REG_CONTROL;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 200);
+    if (reg_ack !== 1'b1) board.fail("register write not acknowledged before the core reset");
+
+    // reg_req held for eight reg_clk cycles
+    dropped = 1'b0;
+    fork
+      begin
+        #(delay);
+        core_reset_pulse(width);
+      end
+      repeat (8) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b1 && !dropped) begin
+          dropped = 1'b1;
+          board.fail($sformatf("reg_ack is %b while reg_req is held after a write's acknowledge, with a core reset of %0.1f ns from %0.1f ns after it",
+                               reg_ack, width, delay));
+        end
+      end
+    join
+
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 100);
+    if (reg_ack !== 1'b0) board.fail("reg_ack did not fall after reg_req fell");
+    reg_expect(REG_CONTROL, CONTROL_RESET, "CONTROL after a write acknowledged before a core reset");
   endtask
 
   task automatic run_reset_dig();
@@ -1095,20 +1243,54 @@ module dfe_engine_tb;
     if (reads < 2) board.fail($sformatf("only %0d register reads while the BIST ran", reads));
   endtask
 
+  // BIST started while mem_ready is low and the output FIFO holds block 0's
+  // first words. Words that leave afterwards must be some of those, in order.
+  task automatic bist_over_waiting_words();
+    int words;
+    int state_words;
+    words = board.random_range(60, 110);
+
+    // Block 0's first words wait in the output FIFO
+    ready_mode = READY_LOW;
+    valid_percent = 100;
+    start_traffic();
+    while (board.sent_word.size() < words) @(posedge dig_clk);
+    traffic_on = 1'b0;
+    wait_cycles(40);
+    if (mem_valid !== 1'b1) board.fail("no word was offered when the memory BIST was started");
+
+    // Start, then mem_ready high 200 cycles later until done
+    state_words = board.state_words_total;
+    bist_start();
+    wait_cycles(200);
+    ready_mode = READY_HIGH;
+    bist_wait_done(0);
+    if (board.state_words_total != state_words)
+      board.fail("a state word was delivered after a memory BIST started in block 0");
+    $display("[%0.3f ns] %0d words sent before the memory BIST started, %0d delivered",
+             $realtime, words, board.data_buffer.size());
+    board.check_kept_words();
+
+    core_reset_assert();
+    wait_cycles(30);
+    core_reset_release();
+  endtask
+
   task automatic run_mbist();
     logic [31:0] value;
     logic [31:0] status;
     real elapsed;
     start_up();
-    valid_percent = 100;
-    start_traffic();
-    wait_blocks(2);
-    drain_and_check();
-
     tap_idle();
     tap_expect_idcode("after tap_trst_n");
     tap_instruction(IR_IDCODE);
     tap_expect_idcode("after loading IDCODE");
+    bist_over_waiting_words();
+
+    valid_percent = 100;
+    start_traffic();
+    wait_blocks(2);
+    drain_and_check();
     bist_hold = 1'b1;
     bist_start();
 
@@ -1147,6 +1329,35 @@ module dfe_engine_tb;
     start_traffic();
     wait_blocks(4);
     drain_and_check();
+    bist_cut_by_core_reset();
+  endtask
+
+  // A running BIST stopped by the shortest core reset, rst_n low between two
+  // clk edges, in read elements of both data values and at both phases of
+  // the read and write steps. The reset stops the BIST and clears its status.
+  task automatic bist_cut_by_core_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    int offsets [5] = '{250, 500, 501, 1000, 1001};
+    traffic_on = 1'b0;
+    foreach (offsets[k]) begin
+      bist_start();
+      while ($realtime < bist_start_time + offsets[k] * clk_period) @(posedge clk);
+      #(0.2 * clk_period);
+      core_reset_assert();
+      #(0.6 * clk_period);
+      core_reset_release();
+      repeat (10) @(posedge clk);
+      tap_instruction(IR_MBIST_STATUS);
+      tap_shift(1'b0, 10, 32'd0, status);
+      if (status[9:0] !== 10'd0)
+        board.fail($sformatf("MBIST_STATUS %03h after a core reset %0d cycles after the BIST's Update-DR, expected 0",
+                             status[9:0], offsets[k]));
+      reg_read(REG_STATUS, value);
+      if (value[1] !== 1'b0)
+        board.fail($sformatf("STATUS %08h: the BIST still holds the datapath after a core reset %0d cycles after its Update-DR",
+                             value, offsets[k]));
+    end
   endtask
 
   // The output count rises by at most one data word a core cycle, 128 of

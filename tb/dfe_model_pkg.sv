@@ -303,6 +303,10 @@ package dfe_model_pkg;
     realtime must_drop_from [$];
     realtime must_drop_to   [$];
 
+    // First capture edge of the epoch at the digitizer port
+    realtime epoch_edge = 0.0;
+    realtime epoch_from = 0.0;
+
     // Model and bookkeeping of the epoch since the last core reset
     int           next_block;
     int           input_pointer = 0;
@@ -365,7 +369,7 @@ package dfe_model_pkg;
 
     function void fail(string message);
       fail_count++;
-      if (first_failure == "") first_failure = message;
+      if (first_failure == "") first_failure = $sformatf("%s, at %0.3f ns", message, $realtime);
       if (fail_count <= 40)
         $display("[%0.3f ns] FAIL %s", $realtime, message);
       if (fail_count == 40)
@@ -533,6 +537,9 @@ package dfe_model_pkg;
         if (sent_time[index] >= must_drop_from[w] && sent_time[index] <= must_drop_to[w])
           fail($sformatf("block %0d word %0d: digitizer word %0d, captured at %0.3f ns while the digitizer reset was in effect, was accepted",
                          block, position, index, sent_time[index]));
+      if (sent_time[index] < epoch_from)
+        fail($sformatf("block %0d word %0d: digitizer word %0d, captured at %0.3f ns, is older than the fifth dig_clk edge after the core reset (%0.3f ns), which starts block 0",
+                       block, position, index, sent_time[index], epoch_edge));
       if (index < input_pointer) begin
         fail($sformatf("block %0d word %0d: digitizer word %0d delivered again or out of order (next expected %0d)",
                        block, position, index, input_pointer));
@@ -724,6 +731,35 @@ package dfe_model_pkg;
     function void flush_partial();
       if (data_buffer.size() > 0) check_block(1'b0, '0, 0, 1'b1, data_buffer);
       data_buffer.delete();
+    endfunction
+
+    // Data words delivered after a memory BIST started in block 0. The
+    // datapath wrote every word sent since the epoch began, and any of those
+    // that the engine held may be missing, so the delivered words must be
+    // some of them, in order.
+    function void check_kept_words();
+      tables_t      tables;
+      corr_t        corr;
+      logic [319:0] expected;
+      int           next;
+      tables = make_tables(block_coef);
+      corr = zero_corr();
+      next = 0;
+      for (int i = input_pointer; i < sent_word.size() && next < data_buffer.size(); i++) begin
+        expected = run_word(block_coef, tables, sent_word[i], model_state, corr, model_history8);
+        if (data_buffer[next][319:288] === expected[319:288]) begin
+          if (data_buffer[next] !== expected)
+            fail($sformatf("data word %0d after the memory BIST started (digitizer word %0d): data differ from the model (seen/model):%s",
+                           next, i, lane_differences(data_buffer[next], expected)));
+          next++;
+        end
+      end
+      if (next < data_buffer.size())
+        fail($sformatf("data word %0d of %0d after the memory BIST started, markers %08h, is no word that the datapath wrote, or is out of order",
+                       next, data_buffer.size(), data_buffer[next][319:288]));
+      data_words_checked += data_buffer.size();
+      data_buffer.delete();
+      input_pointer = sent_word.size();
     endfunction
 
     // Every word after the last delivered one must lie in a loss window
