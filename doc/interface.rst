@@ -67,7 +67,8 @@ There is no back-pressure. The word holds 16 samples and 32 markers.
 A word is dropped, and counted in the input drop count, when it arrives
 while the input FIFO is full or while the digitizer reset is in effect
 (section 6). A word that arrives while the core reset holds the FIFO is lost
-without being counted, because the count is cleared by that reset.
+without being counted, because the count is cleared by that reset. The
+write side sees a read of the input FIFO within four ``dig_clk`` edges.
 
 3 Memory link
 =============
@@ -75,7 +76,8 @@ without being counted, because the count is cleared by that reset.
 The engine offers a word with ``mem_valid`` at 1. A transfer takes place at
 each rising edge of ``clk`` at which ``mem_valid`` and ``mem_ready`` are both 1.
 ``mem_data`` and ``mem_last`` stay constant while ``mem_valid`` is 1 and
-``mem_ready`` is 0. The controller may hold ``mem_ready`` at 1 permanently, or
+``mem_ready`` is 0. Once 1, ``mem_valid`` stays 1 until the transfer, except
+at a core reset. The controller may hold ``mem_ready`` at 1 permanently, or
 drop it for any number of cycles. Words leave in the order in which they
 were written into the output FIFO.
 
@@ -109,12 +111,12 @@ replay the next block.
    Bits          Content
    ============  ===============================================================
    15 to 0       number of the block that this word closes, from 0 after a core reset
-   31 to 16      data words dropped at the output since the previous state word that was written
-   47 to 32      state words lost since the previous state word that was written
+   31 to 16      data words of this block dropped at the output, with those of the blocks whose state words it replaced, modulo 2^16
+   47 to 32      state words lost since the previous state word that was written, modulo 2^16
    63 to 48      input drop count when the block's last word was read (running, stops at 0xFFFF)
    79 to 64      core cycle at which the block's last word was read from the input FIFO
    95 to 80      core cycle at which that word reached the output write stage
-   103 to 96     decision history after the block's last word (bit 0 is the last decision)
+   103 to 96     decision history after the block's last word (bit 0 is the last decision), bits above N read 0
    119 to 104    CTLE state y_last after the block's last word, signed 16-bit
    135 to 120    last input sample of the block, sign-extended to 16 bits
    143 to 136    coefficient a in force for the next block
@@ -129,16 +131,18 @@ replay the next block.
    ============  ===============================================================
 
 The cycle counter is a free-running 16-bit count of ``clk`` cycles, cleared by
-the core reset. Field 95 to 80 minus field 79 to 64, modulo 2^16, is the
+the core reset, so that it is 0 in the cycle after the fourth ``clk`` edge
+after ``rst_n`` rises. Field 95 to 80 minus field 79 to 64, modulo 2^16, is the
 pipeline latency, which is fixed (specification, section 3.5).
 
 3.3 Back-pressure and drops
 ---------------------------
 
-The output FIFO holds 128 words. A data word that finds the FIFO full at the
-write stage is dropped and counted. Once a data word of a block has been
-dropped, the remaining data words of that block are dropped as well, so the
-data delivered for a block are always its first words, in order.
+The output FIFO holds 128 words, and the link's registers up to five more.
+A data word that finds the FIFO full at the write stage is dropped and
+counted. Once a data word of a block has been dropped, the remaining data
+words of that block are dropped as well, so the data delivered for a block
+are always its first words, in order.
 
 A state word is not dropped while a place is free to hold it. Two state words
 can wait. A state word that finds the FIFO full waits in the first holding
@@ -186,7 +190,7 @@ is acknowledged; it writes nothing and reads 0.
    =======  ===============  ====  ===========  ==================================================
    Address  Name             Type  Reset        Fields
    =======  ===============  ====  ===========  ==================================================
-   0x00     ``ID``           RO    0xDFE0_0N03  N is SPECULATED_TAPS in bits 11 to 8, bits 7 to 0
+   0x00     ``ID``           RO    0xDFE0_0N04  N is SPECULATED_TAPS in bits 11 to 8, bits 7 to 0
                                                 are the revision, set by metal
    0x01     ``CONTROL``      RW    0x0000_0113  0 tap adaptation on, 1 level adaptation on,
                                                 7:4 tap step, 11:8 level step, in input LSB
@@ -196,7 +200,8 @@ is acknowledged; it writes nothing and reads 0.
    0x05     ``DATA_LEVEL``   RW    0x0000_0080  9:0 data level, unsigned
    0x06     ``DROPS``        RO    0x0000_0000  15:0 input drop count, 31:16 output drop count,
                                                 each stops at 0xFFFF
-   0x07     ``BLOCKS``       RO    0x0000_0000  15:0 number of the block being read
+   0x07     ``BLOCKS``       RO    0x0000_0000  15:0 number of the block being read, or, between
+                                                blocks, of the next one
    0x08+k   ``TAP`` k+1      RW    0x0000_0000  8:0 tap c(k+1), signed, bits 31:9 read 0
    =======  ===============  ====  ===========  ==================================================
 
@@ -207,7 +212,7 @@ Each drop count in ``DROPS`` stops at 0xFFFF instead of wrapping, and stays
 there until the core reset clears it. Bits 63 to 48 of the state word carry
 the same input drop count and stop with it.
 
-The revision in bits 7 to 0 of ``ID`` is 0x03. Each of its bits is driven by
+The revision in bits 7 to 0 of ``ID`` is 0x04. Each of its bits is driven by
 one of a pair of tie cells, a high and a low one, so that a later revision
 can be set by a change of the metal layers alone. The other bits of ``ID`` are
 fixed.
@@ -226,7 +231,8 @@ A write to ``TAP`` k or ``DATA_LEVEL`` is an override. It replaces the value
 that the next update computes (specification, section 4.3), whatever the
 adaptation would have given, and is then in force from the second block
 after the block whose end triggered that update. A read returns the newest
-value, which is the one in force for the block after the one being read.
+value: a pending override from its write on, else the value in force for the
+block after the one being read.
 
 A write is carried out in the core clock domain some cycles after
 ``reg_req`` rises and before ``reg_ack`` rises. A host that writes near the end
@@ -247,6 +253,10 @@ which one did.
                                                         powers are ready, never to part of a block
    write while the core is in reset                     no acknowledge; the access is carried out, and
                                                         acknowledged, after the core reset ends
+   core reset during an access                          an access not yet acknowledged is carried out,
+                                                        and acknowledged, after the core reset ends; an
+                                                        acknowledged access is not repeated, and
+                                                        ``reg_ack`` stays 1 until ``reg_req`` falls
    register-port reset during an access                 ``reg_ack`` falls at once; an access already passed
                                                         to the core may complete there unacknowledged
    ===================================================  ==================================================
@@ -266,7 +276,7 @@ reset, the test reset ends four ``tap_tck`` edges after ``tap_trst_n`` rises
    =================  ======  =============  ============================================
    Instruction        Code    Data register  Content
    =================  ======  =============  ============================================
-   ``IDCODE``         0b0001  32 bits        0x3DFE_0001, version in bits 31 to 28,
+   ``IDCODE``         0b0001  32 bits        0x4DFE_0001, version in bits 31 to 28,
                                              set by metal
    ``MBIST_CONTROL``  0b1000  1 bit          1 at Update-DR starts the memory BIST
    ``MBIST_STATUS``   0b1001  10 bits        0 done, 1 any fail, 9:2 fail of macro 7 to 0
@@ -276,7 +286,7 @@ reset, the test reset ends four ``tap_tck`` edges after ``tap_trst_n`` rises
 Codes not listed select ``BYPASS``. Macros 0 to 2 are the input FIFO's, 3 to 7
 the output FIFO's.
 
-The version in bits 31 to 28 of the IDCODE is 3. Like the revision in ``ID``
+The version in bits 31 to 28 of the IDCODE is 4. Like the revision in ``ID``
 (section 4), each of its bits comes from a pair of tie cells and can be
 changed on the metal layers alone. The other bits of the IDCODE are fixed.
 
@@ -286,9 +296,13 @@ over in both clock domains. It applies one read or one write a cycle to
 every macro, so the ten operations on each of the 128 words take 1,280 core
 cycles, and ``done`` is not set sooner after Update-DR. While it runs, the
 datapath is held: no word is read from the input FIFO, nothing is written
-into the output FIFO, and digitizer words are dropped and counted. A
-core reset is needed after the BIST to resume operation; it also clears the
-status bits.
+into the output FIFO, and digitizer words are dropped and counted. The
+datapath is held from at most two ``tap_tck`` cycles after Update-DR until the
+next core reset. Words that the engine holds when the BIST starts may be lost
+without being counted, and no word is offered that the datapath did not
+write. A start is ignored while the core reset is in effect and, once a BIST
+has started, until the next core reset. A core reset is needed after the BIST
+to resume operation; it also clears the status bits.
 
 6 Resets
 ========
@@ -298,8 +312,13 @@ synchronized in its domain for assertion and release (specification, section
 6). A reset takes effect at the third rising edge of its clock after the port
 falls, and ends at the fourth rising edge after the port rises. From the
 next edge on, the domain works normally and its interface accepts a
-transfer. ``mem_valid`` and ``reg_ack`` are the exception, since they fall as
-soon as the port falls. The table says what a reset of one domain alone does.
+transfer. At the digitizer port the core reset counts these edges on
+``dig_clk``, so block 0 starts with the first word taken from the fifth
+``dig_clk`` edge after ``rst_n`` rises. A port that falls again before the
+third edge of its release keeps its reset in effect; a later fall takes
+effect at the third edge after it. Two outputs are the exception:
+``mem_valid`` falls as soon as ``rst_n`` falls, and ``reg_ack`` as soon as
+``reg_rst_n`` falls. The table says what a reset of one domain alone does.
 
 .. table:: Reset of one domain alone
 

@@ -309,8 +309,9 @@ figures that rest on it are estimates. Write masks are tied high.
 Each reset is synchronized in its own domain for both assertion and release.
 Two flops with asynchronous clear give the release, and two further flops
 without reset give a level that changes only on the domain's clock. Every
-control register, counter, pointer, loop register and coefficient bank takes
-its reset synchronously from that level, so an assertion near a clock edge
+control register, counter, pointer, loop register and coefficient bank, but
+for the handover registers listed below, takes its reset synchronously from
+that level, so an assertion near a clock edge
 cannot move part of a register, such as a FIFO pointer. Feed-forward
 datapath registers and the gated threshold banks have no reset. Their
 contents are used only under a valid flag that is reset, and the banks are
@@ -321,6 +322,26 @@ by the asynchronously asserted stage, so that they fall at once.
 
 The input FIFO's pointers are cleared only by the core reset, which reaches
 the write side through a synchronizer of its own in the ``dig_clk`` domain.
+The capture register's valid bit is cleared by the core reset as well as by
+the digitizer reset, so a word taken at the last edge of a core reset is
+never written.
+
+Some handovers between domains run through a core reset, because the other
+domain still relies on them. These registers take no reset:
+
+* The clock switch's functional side. The core reset clears the switch's
+  select and its BIST side, so the functional side turns on within two
+  ``dig_clk`` edges and the input macros' write clock runs when the write
+  pointer is released.
+* The register port's request synchronizer and the read data in both
+  domains. The port sees the core reset at once, through a synchronizer of
+  its own in ``reg_clk`` whose asynchronous stage it reads. It lowers a
+  request that is not yet acknowledged and raises it again once the core is
+  up. The core reset sets the core's completion flag, so the core starts no
+  access until it has seen the request low, and a request left up across a
+  short reset is never carried out twice.
+* The BIST start's synchronizer and edge detector, so that a start that
+  arrives during a core reset is spent there and ignored.
 
 While ``test_mode`` is 1, in every test mode, the reset synchronizers pass
 their ports through, so a reset acts at every rising edge of its clock while
@@ -555,7 +576,10 @@ leaves.
    ==========  ==========  ======  ===============
 
 The memory BIST runs March C- on all eight macros in parallel through the
-TAP (interface, section 5).
+TAP (interface, section 5). Its read data from the output macros land in the
+ring entry next to the link's port register. Once the BIST holds the
+datapath, that register hands over the word that it holds and loads no
+other, so no BIST word reaches the link.
 
 11 Timing budgets
 =================
@@ -660,14 +684,22 @@ the latency differs from 17 or varies.
                      every block replayed from its state word
    backpressure      single-cycle and random ``mem_ready`` drops, stalls across
                      block ends and over three blocks
-   reset_core        core reset alone in mid-traffic, access right after it
+   reset_core        core reset alone in mid-traffic, access right after it;
+                     six restarts in continuous traffic, ``rst_n`` rising at six
+                     phases of ``dig_clk``, block 0 starting with the word of the
+                     fifth ``dig_clk`` edge; a core reset swept across reads of
+                     ``CONTROL`` and ``ID``, each followed by a write and its
+                     read-back; a core reset while ``reg_req`` is held after a
+                     write's acknowledge
    reset_dig         digitizer reset alone, at many phases near ``dig_clk`` edges
    reset_reg         register-port reset alone, access right after it
    reset_tap         test reset alone, access right after it
    reset_test_mode   every reset alone with ``test_mode`` at 1, outputs falling at
                      once and the domain working from the first edge after release
-   mbist             March C- on all eight macros through the TAP, done no sooner
-                     than 1,280 cycles
+   mbist             a start with ``mem_ready`` low and words in the output FIFO,
+                     after which only words that the datapath wrote leave, in
+                     order; March C- on all eight macros through the TAP, done
+                     no sooner than 1,280 cycles
    saturation        both ``DROPS`` counts and the state word's input drop field
                      driven past 0xFFFF in 66,290 core cycles, ``dig_clk`` at twice
                      the core's rate and ``mem_ready`` high one cycle in 129
@@ -968,6 +1000,7 @@ alone (section 13.4).
    1.2       1         base layers       spare cells and revision fields
    1.2.1     2         M1 to M5, V1-V4   both ``DROPS`` counts stop at 0xFFFF
    1.3       3         base layers       the change of 1.2.1 in the RTL
+   1.4       4         base layers       core reset and BIST repairs at the ports
    ========  ========  ================  ===========================================
 
 14.1 The change of release 1.2.1
