@@ -7,7 +7,7 @@
 # released, so a rebuild's routed and final DEFs are compared with the
 # SHA-256 recorded at the release before the fix is applied.
 RELEASE_DEFS    = $(ROUTED_DEF) $(FINAL_DEF)
-RELEASE_NAME   ?= 1.3
+RELEASE_NAME   ?= 1.4
 RELEASE_RECORD ?= runs/release_$(subst .,_,$(RELEASE_NAME)).sha256
 RELEASE_DIR     = $(CHECK_DIR)/release
 
