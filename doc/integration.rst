@@ -17,14 +17,13 @@ supply grid up to M9 inside, and it is fed only through the supply bumps of
 the chip that land on its M9 straps. Function, ports and registers are given
 in `dfe_engine specification` and `dfe_engine interface and register map`.
 
-Each figure names the run it comes from. Run 14 is the whole sign-off of
-release 1.1: of the routed layout with the block's configuration, and of
-the final layout, after the drop ECO, with the ECO's own configuration.
-Both passed, and the release run from a clean checkout (run 16) rebuilt
-the same layouts and passed again. Runs 9 and 10 are release 1.0's. The
-views of section 6 come from the final layout. Figures that rest on the
-register files' typical-only views (power, IR drop and the macro paths) are
-estimates.
+Each figure names the run it comes from. Run 24 is the whole sign-off of
+release 1.4 under the release bars: of the routed layout with the block's
+configuration, and of the final layout, after the drop ECO, with the ECO's
+own configuration. Both passed, and so did every own check on both
+layouts. Runs 10 and 14 are releases 1.0 and 1.1. The views of section 6
+come from the final layout. Figures that rest on the register files'
+typical-only views (power, IR drop and the macro paths) are estimates.
 
 The main properties of one copy are listed below.
 
@@ -171,21 +170,21 @@ Power is that of the testbench's power-virus run (specification, section 12)
 at the typical corner, with each register file counted at the
 specification's 2.5 mW. All power and drop figures are therefore estimates.
 The power of one copy in the final layout is listed below. The routed
-layout of run 14 draws 53.47 mW.
+layout of run 24 draws 54.41 mW.
 
-.. table:: Power of one copy, run 14
+.. table:: Power of one copy, run 24
 
    ===================================  =========================
    Item                                 Value
    ===================================  =========================
-   workload power at TT                 53.5 mW
+   workload power at TT                 54.4 mW
    of which register files              21.2 mW
-   of which clock network               5.7 mW
-   of which leakage at TT               1.12 mW
-   leakage at SS                        1.51 mW
-   current per rail at workload         76.4 mA at 0.70 V
-   four copies at workload              214.0 mW
-   four copies at 1.25 times workload   267.5 mW
+   of which clock network               5.6 mW
+   of which leakage at TT               1.14 mW
+   leakage at SS                        1.58 mW  
+   current per rail at workload         77.8 mA at 0.70 V
+   four copies at workload              217.7 mW
+   four copies at 1.25 times workload   272.2 mW
    ===================================  =========================
 
 Leakage at SS (0.63 V, 100 C) comes from ``make leakage``, a power analysis
@@ -194,43 +193,44 @@ and a duty of 0.5 on every pin, since the sign-off reports power at the
 typical corner only and the timing models carry no leakage. The register
 files have only a typical view (0.70 V, 25 C), so their 1.03 mW is taken
 unchanged at SS and is an estimate, and likely low for 100 C. Release 1.0's
-final layout read 1.67 mW by the same analysis, against 1.51 mW now.
+final layout read 1.67 mW by the same analysis, against 1.58 mW now.
 
 .. table:: Leakage of one copy at SS, make leakage
 
    ====================  ===============  ===============
-   Cells                 Release 1.0      Release 1.1
+   Cells                 Release 1.0      Release 1.4,
+                                          run 24
    ====================  ===============  ===============
-   RVT                   0.076 mW         0.061 mW
-   LVT                   0.123 mW         0.116 mW
-   SLVT                  0.440 mW         0.305 mW
-   standard cells        0.638 mW         0.482 mW
+   RVT                   0.076 mW         0.058 mW
+   LVT                   0.123 mW         0.118 mW
+   SLVT                  0.440 mW         0.374 mW
+   spare cells           none             0.002 mW
+   standard cells        0.638 mW         0.552 mW
    register files        1.031 mW         1.031 mW
-   one copy              1.669 mW         1.513 mW
-   four copies           6.68 mW          6.05 mW
+   one copy              1.669 mW         1.583 mW
+   four copies           6.68 mW          6.33 mW
    ====================  ===============  ===============
 
 The final layout carries the drop ECO (specification, section 8). It moves
-83 clock buffers from one-sided row ends onto the rows' first strap pair and
+78 clock buffers from one-sided row ends onto the rows' first strap pair and
 adds M6 and M7 straps with their via arrays in free tracks. On the routed
-layout before the ECO (run 14) the drop was 1.83% (12.8 mV) on VDD and 1.50%
+layout before the ECO (run 24) the drop was 2.06% (14.5 mV) on VDD and 1.51%
 (10.5 mV) on VSS.
 
 The static drop of each rail in the final layout is listed below. Static
 drop scales linearly with current, so the figures at 1.25 times the
-workload power are those of run 14 multiplied by 1.25. Dynamic drop has not
+workload power are those of run 24 multiplied by 1.25. Dynamic drop has not
 been analysed.
 
-.. table:: Static drop of one copy, run 14
+.. table:: Static drop of one copy, run 24
 
    ====  ======================  ===========================  ==============================
-   Rail  Workload (53.5 mW)      1.25 times (66.9 mW)         Worst point (um)
+   Rail  Workload (54.4 mW)      1.25 times (68.0 mW)         Worst point (um)
    ====  ======================  ===========================  ==============================
-   VDD   1.42% (9.9 mV)          1.77% (12.4 mV)              (165.6, 92.1), east of the
+   VDD   1.48% (10.4 mV)         1.86% (13.0 mV)              (166.1, 99.1), east of the
                                                               northeast output macro
-   VSS   1.34% (9.4 mV)          1.68% (11.7 mV)              (31.3, 11.3), a clock leaf
-                                                              buffer east of the southern
-                                                              input macro
+   VSS   1.19% (8.4 mV)          1.49% (10.5 mV)              (24.2, 25.8), the pin of the
+                                                              southern input macro
    ====  ======================  ===========================  ==============================
 
 3.3 Drop budget
@@ -247,18 +247,18 @@ The chip can use the headroom of the final layout, listed below.
 .. table:: Drop at 1.25 times the workload power
 
    ====  ===============  ===============  ========================
-   Rail  Requirement      Block, run 14    Left for the chip path
+   Rail  Requirement      Block, run 24    Left for the chip path
    ====  ===============  ===============  ========================
-   VDD   3.00% (21.0 mV)  1.77% (12.4 mV)  1.23% (8.6 mV)
-   VSS   3.00% (21.0 mV)  1.68% (11.7 mV)  1.33% (9.3 mV)
+   VDD   3.00% (21.0 mV)  1.86% (13.0 mV)  1.14% (8.0 mV)
+   VSS   3.00% (21.0 mV)  1.49% (10.5 mV)  1.51% (10.5 mV)
    ====  ===============  ===============  ========================
 
 A later layout may use the whole locked limit, so the split must be fixed in
 the limits of the block before the chip path is designed. If the chip path
 is given p percent at 1.25 times the workload power, the limit of the block
 at the workload power becomes (3 - p) / 1.25 percent. A chip path of 1.0%
-(7.0 mV) sets the block limit at 1.6% (11.2 mV), which run 14 meets with
-0.18% to spare on VDD and 0.26% on VSS. Note that the chip path carries the
+(7.0 mV) sets the block limit at 1.6% (11.2 mV), which run 24 meets with
+0.11% to spare on VDD and 0.41% on VSS. Note that the chip path carries the
 current of all the copies that it feeds.
 
 4 Clocks and resets
@@ -272,26 +272,26 @@ The core tree includes the 13 macro clock pins, balanced with the registers.
 The three input macros' write pins sit behind the clock switch, on
 ``dig_clk`` in operation and on ``clk`` during memory BIST (specification,
 section 9). The insertion delay of the core tree from the ``clk`` pin, as
-the project's skew check measures it on the final layout of run 14 with the
+the project's skew check measures it on the final layout of run 24 with the
 routed wires extracted, is listed below.
 
-.. table:: Core tree (clk) insertion delay in ps, run 14
+.. table:: Core tree (clk) insertion delay in ps, run 24
 
    ==========================  ======================  ======================  ======================
    Sinks                       SS                      TT                      FF
    ==========================  ======================  ======================  ======================
-   10,832 registers            211.6 to 234.6,         157.5 to 175.5,         126.4 to 142.3,
-                               mean 217.2              mean 162.1              mean 131.3
-   13 macro clock pins         222.6 to 234.6,         165.7 to 175.5,         133.9 to 142.3,
-                               mean 226.9              mean 169.1              mean 136.7
-   3 write pins in BIST        219.6 to 228.4,         163.3 to 172.5,         131.8 to 140.9,
-                               mean 224.8              mean 168.7              mean 137.1
-   skew over 10,848 sinks      22.9                    18.0                    15.9
+   10,863 registers            214.7 to 232.8,         158.1 to 174.7,         126.1 to 142.1,
+                               mean 219.9              mean 163.0              mean 130.9
+   13 macro clock pins         222.9 to 226.8,         164.2 to 168.6,         130.8 to 135.6,
+                               mean 225.0              mean 166.3              mean 133.1
+   3 write pins in BIST        225.0 to 226.9,         167.5 to 170.2,         135.3 to 138.2,
+                               mean 226.0              mean 168.8              mean 136.6
+   skew over 10,879 sinks      18.0                    16.6                    16.0
    ==========================  ======================  ======================  ======================
 
 The skew limit is 80 ps at each corner. The routed layout before the ECO
-reads 20.9, 16.2 and 14.5 ps; the ECO's moves of clock buffers add about
-2 ps. The check reads its extraction back through a SPEF and fails where a
+reads 13.5, 12.6 and 12.5 ps; the ECO's moves of clock buffers add 3.5 to
+4.5 ps. The check reads its extraction back through a SPEF and fails where a
 loaded driver has no wires. The chip's tree must balance its ``clk`` branch
 to this block against the block's insertion delay above.
 
@@ -299,23 +299,23 @@ The skew check measures the core tree only. The mean clock arrival at the
 registers of each tree, as the sign-off measures it, is listed below. The
 port budgets of section 5 count from it.
 
-.. table:: Mean register clock arrival in ps, sign-off of run 14
+.. table:: Mean register clock arrival in ps, sign-off of the final layout, run 24
 
    ===========  ======  ======  ======
    Clock        SS      TT      FF
    ===========  ======  ======  ======
-   ``clk``      224.0   168.8   138.1
-   ``dig_clk``  143.0   104.0   82.5
-   ``reg_clk``  89.4    66.1    53.0
-   ``tap_tck``  133.1   100.9   82.6
+   ``clk``      227.0   170.1   138.0
+   ``dig_clk``  184.3   138.1   112.0
+   ``reg_clk``  105.5   79.1    64.1
+   ``tap_tck``  155.6   117.5   96.1
    ===========  ======  ======  ======
 
 The port budgets count from the register whose clock arrives nearest the
 mean, not from the clock pin. The ``clk`` and ``dig_clk`` trees of the chip
 must therefore balance the registers that exchange data with a copy (those
 of the acquisition-memory controller and of the digitizer) against the clock
-pin of the copy plus its mean arrival, 224.0 ps for ``clk`` and 143.0 ps for
-``dig_clk`` at SS (run 14). The timing models carry each tree as minimum and
+pin of the copy plus its mean arrival, 227.0 ps for ``clk`` and 184.3 ps for
+``dig_clk`` at SS (run 24). The timing models carry each tree as minimum and
 maximum clock-tree-path arcs on its clock pin. The copies exchange no data
 with each other, so their clock pins need no balance among themselves.
 ``dig_clk`` must run during memory BIST, because the input macros' write
@@ -327,9 +327,9 @@ clock is handed over in both domains.
 Each clock domain has an asynchronous, active-low reset of its own,
 synchronized in its domain for assertion and release. A reset takes effect
 at the third rising edge of its clock after the port falls and ends at the
-fourth rising edge after the port rises. ``mem_valid`` and ``reg_ack`` fall
-as soon as the port falls. The effect of each reset alone is listed below
-(interface, section 6).
+fourth rising edge after the port rises. ``mem_valid`` falls as soon as
+``rst_n`` falls, and ``reg_ack`` as soon as ``reg_rst_n`` falls. The effect of
+each reset alone is listed below (interface, section 6).
 
 .. table:: Reset of one domain alone
 
@@ -358,8 +358,8 @@ following rules:
   clears the input FIFO's write pointer through a synchronizer in the
   ``dig_clk`` domain.
 * Digitizer words that arrive during a core reset are lost without being
-  counted, so the digitizer should start sending after the core reset has
-  ended.
+  counted. Block 0 starts with the first word taken from the fifth
+  ``dig_clk`` edge after ``rst_n`` rises.
 * ``tap_tms`` must be held at 1 until four ``tap_tck`` edges after
   ``tap_trst_n`` rises.
 * A core reset is needed after memory BIST to resume operation, and it
@@ -367,8 +367,10 @@ following rules:
 
 At power-up the chip can hold all four resets low with all clocks running
 for at least three cycles of the slowest clock (30 ns at 100 MHz) and
-release them in any order. A register access made while the core is in reset
-is carried out and acknowledged after the core reset ends. While
+release them in any order. A register access made while the core is in
+reset, or met by a core reset before its acknowledge, is carried out and
+acknowledged after the core reset ends. An acknowledged access is not
+repeated, and ``reg_ack`` stays 1 until ``reg_req`` falls. While
 ``test_mode`` is 1 the synchronizers pass their ports through, and a reset
 acts at each rising edge of its clock while its port is low.
 
@@ -441,23 +443,23 @@ The slack of the final layout in both modes and at each corner is listed
 below. The macro paths rest on the register files' typical view with a 10%
 derate, so their slack is an estimate.
 
-.. table:: Slack in ps, sign-off of run 14
+.. table:: Slack in ps, sign-off of the final layout, run 24
 
    =====  ======  =======  =======  =======
    Mode   Check   SS       TT       FF
    =====  ======  =======  =======  =======
-   func   setup   +27.1    +219.1   +257.3
-   func   hold    +36.9    +24.8    +14.7
-   shift  setup   +426.0   +594.8   +692.6
-   shift  hold    +36.9    +24.8    +14.7
+   func   setup   +26.2    +197.7   +245.9
+   func   hold    +38.4    +25.3    +12.3
+   shift  setup   +449.0   +610.6   +701.8
+   shift  hold    +38.4    +25.3    +13.2
    =====  ======  =======  =======  =======
 
 Flat timing of the chip reads hold inside a block 4 to 6 ps worse than the
 sign-off of the block, so the block must keep at least 10 ps of hold at FF
-in both modes (specification, section 11). The final layout keeps 14.7 ps
-in both modes, and flat timing can therefore read between 8.7 and 10.7 ps,
-no less than zero. The routed layout before the ECO kept 15.3 ps (run 14).
-Release 1.0 kept 17.4 ps at the cost of 11,405 more hold cells.
+in both modes (specification, section 11). The final layout keeps 12.3 ps
+in func mode and 13.2 ps in shift mode, and flat timing can therefore read
+between 6.3 and 8.3 ps in func mode, no less than zero. The routed layout
+before the ECO kept 12.3 ps (run 24).
 
 6 Views
 =======
@@ -469,7 +471,7 @@ Release 1.0 kept 17.4 ps at the cost of 11,405 more hold cells.
 layout database, which is the drop ECO's. ``make stimulus`` writes the
 power-virus stimulus (``dfe_engine_workload_stimulus.txt``) and its activity
 (``dfe_engine_workload.saif``) into the same folder. The views listed below
-were built from the final database of run 14 after that run.
+were built from the final database of run 24 within that run.
 
 .. table:: Hand-off views in build/handoff/
 
@@ -493,7 +495,7 @@ were built from the final database of run 14 after that run.
    ===================  ====================================================  ============
 
 ``make check-handoff`` compares the views with the final layout, and it
-passed on the views built after run 14. Its checks are listed below.
+passed on the views built in run 24. Its checks are listed below.
 
 .. table:: Checks of make check-handoff
 
@@ -517,7 +519,7 @@ passed on the views built after run 14. Its checks are listed below.
 ``make check-handoff-fault`` runs the same check on an abstract without
 ``mem_valid``, the slow model with the area of its cells and constraints
 that source a file. It passes only when the check fails on exactly these
-views, and it passed after run 14.
+views, and it passed in run 24.
 
 To rebuild the views from a checkout, run ``make handoff``, ``make
 stimulus`` and ``make check-handoff``. ``make handoff`` builds the layout
@@ -535,8 +537,8 @@ The views have the limits listed below.
    ======================================  ==================================================================
    Limit                                   Consequence for the chip
    ======================================  ==================================================================
-   one RC rules file for all corners       The three SPEF files carry the same parasitics (51.8 pF of wire
-                                           capacitance at each corner, run 14), so corners differ in the
+   one RC rules file for all corners       The three SPEF files carry the same parasitics (53.3 pF of wire
+                                           capacitance at each corner, run 24), so corners differ in the
                                            cells only.
    typical-only register-file views        Macro paths carry a 10% derate, and power and drop are estimates.
    register files without layout           The GDS holds them as empty cells, and the merge of the chip must
@@ -565,10 +567,12 @@ The views have the limits listed below.
 7 Revisions
 ===========
 
-Release 1.3 is a new base. Its layout is built from a new synthesis of the
-RTL that carries release 1.2.1's change, so it needs all new masks, and its
-views replace those of every earlier release. Its outline, pins, bump grid,
-supply and port timing are those of release 1.2 (sections 2 to 5).
+Release 1.4 is a new base. Its layout is built from a new synthesis of the
+RTL that carries the core reset and BIST repairs at the ports (interface,
+sections 4.2, 5 and 6), so it needs all new masks, and its views replace
+those of every earlier release. Its outline, pins, bump grid and supply are
+those of release 1.2, and sections 2 to 5 give the figures of its own
+layout.
 
 Software sees the items listed below and nothing else. The ``DROPS``
 register and the state word's field are described in `dfe_engine interface
@@ -576,17 +580,22 @@ and register map`, sections 3.2 and 4.
 
 .. table:: What software sees in each release
 
-   =============================  ==================  ==================  ==================
-   Item                           Release 1.2         Release 1.2.1       Release 1.3
-   =============================  ==================  ==================  ==================
-   ``ID`` bits 7:0                0x01                0x02                0x03
-   IDCODE version, bits 31:28     1                   2                   3
-   ``DROPS`` bits 15:0 and 31:16  count modulo 2^16   stop at 0xFFFF      stop at 0xFFFF
-   state word bits 63:48          modulo 2^16         stop with DROPS     stop with DROPS
-   =============================  ==================  ==================  ==================
+   =============================  ==================  ==================  ==================  ==================
+   Item                           Release 1.2         Release 1.2.1       Release 1.3         Release 1.4
+   =============================  ==================  ==================  ==================  ==================
+   ``ID`` bits 7:0                0x01                0x02                0x03                0x04
+   IDCODE version, bits 31:28     1                   2                   3                   4
+   ``DROPS`` bits 15:0 and 31:16  count modulo 2^16   stop at 0xFFFF      stop at 0xFFFF      stop at 0xFFFF
+   state word bits 63:48          modulo 2^16         stop with DROPS     stop with DROPS     stop with DROPS
+   access met by a core reset     may be repeated,    may be repeated,    may be repeated,    carried out and
+                                  or acknowledged     or acknowledged     or acknowledged     acknowledged once
+                                  with wrong data     with wrong data     with wrong data
+   =============================  ==================  ==================  ==================  ==================
 
 Software tells the releases apart by ``ID`` bits 7:0 or by the IDCODE, and
 can take a count of 0xFFFF as at least 65,535 losses from release 1.2.1 on.
+Before release 1.4, software must not rely on an access that a core reset
+meets, nor on the access after it.
 Release 1.2.1 changed release 1.2 on M1 to M5 and V1 to V4 alone, so a chip
 built with release 1.2's base layers takes it by new masks of those layers.
 Its views are rebuilt at its commit (specification, section 14).
