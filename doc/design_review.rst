@@ -167,8 +167,8 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
      - Every run checks ``ID`` and the IDCODE with revision 2 by default, and the BIST run on the final netlist and the power-virus stimulus pass no revision, so on a base at revision 3 both fail and no stimulus is delivered. A ``+revision=3`` in the design file's run list would rename the runs that the planted faults name.
      - serious
      - The bench's expected revision is the define ``EXPECTED_REVISION`` of the design file's bench entry, which the sign-off command and every make run on a netlist pass to the simulator. ``+revision=N`` names an earlier release's netlist. Run names are unchanged.
-     - RUN lines of ``make stimulus`` and ``make check-mbist-final`` on the 1.3 netlist; ``check-revision-fault``; faults 10 of 10 in the release run
-     - passes: both runs read revision 3 and pass, the run told to expect revision 2 fails on ``ID`` and the IDCODE (runs 22 and 23)
+     - RUN lines of ``make stimulus`` and ``make check-mbist-final`` on the base's netlist; ``check-revision-fault``; faults 10 of 10 in the release run
+     - passes: on release 1.4 both runs read revision 4 and pass, and the run told to expect revision 3 fails on ``ID`` and the IDCODE (runs 24 and 25)
    * - 24
      - The digitizer period is 1.0667 ns in every run but throughput and saturation, and ``+period_ns`` sets the core clock alone, so a workload at 0.909 ns carries words on 85% of core cycles instead of 93.75%, and the grade's power is about 4% low.
      - moderate
@@ -205,12 +205,13 @@ in lower case are runs of the top-level testbench (``+test=NAME``).
 
 A status of "passes" means that the named testbench runs passed in the
 sign-off command's bench and gate-level checks, or that the named own check
-or sign-off check passed. The release run of release 1.3 (run 23) ran the
+or sign-off check passed. The release run of release 1.4 (run 25) ran the
 testbench runs and own checks of the base again from a clean checkout, on
 the routed and final layouts, and each passed there. The steps that concern
 release 1.2.1's revision layout (findings 15 to 21: its layout checks, the
 DEF check and the patched testbench on release 1.2) were last run in the
-release run of release 1.2.1 (run 20) and are not part of release 1.3.
+release run of release 1.2.1 (run 20) and are not part of releases 1.3
+and 1.4.
 
 3 Planted faults
 ================
@@ -220,7 +221,7 @@ and the sign-off's faults check requires that the run covering it fails
 there. The patches are in ``tests/cases/faults/`` and the entries in
 ``signoff/dfe_engine_faults.toml``. The table lists the fault of each
 finding and the testbench run or check that caught it, first in run 9 and
-last in the release run of release 1.3 (run 23). The fault of finding 9 needs
+last in the release run of release 1.4 (run 25). The fault of finding 9 needs
 the floorplan and placement, so it runs only in a release run.
 
 .. table:: Planted faults

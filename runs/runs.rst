@@ -38,6 +38,8 @@ otherwise. Overflow is the global router's estimate in tracks.
    21   timing at a 1.1 GHz grade   measurement     -63.6     -25,673   +12.3      not read  not run    12,032
    22   release 1.3 layout          sign-off parts  +34.7     0         +10.1      8         0          12,032
    23   release 1.3, clean clone    release runs    +34.7     0         +10.1      8         0          12,032
+   24   release 1.4 layout          whole sign-off  +26.4     0         +12.3      2         0          11,989
+   25   release 1.4, clean clone    release runs    +26.4     0         +12.3      2         0          11,989
    ===  ==========================  ==============  ========  ========  =========  ========  =========  ==========
 
 The WNS of run 1 is the synthesis tool's layout estimate, not a timed
@@ -58,6 +60,8 @@ Runs 19 and 20 give the routed layout's figures, the same in both. Run 21
 gives the flow timer's figures for the routed layout of release 1.3 at 909 ps
 (TNS in ps, hold at FF). Runs 22 and 23 give the sign-off setup of the
 routed layout and the hold of the final layout, which is the lower, and the
-global router's last overflow.
+global router's last overflow. Run 24 gives the sign-off setup of the
+routed layout and the hold of both layouts, the same to 0.1 ps, and run 25
+the same figures from a clean clone.
 Area counts standard cells and macros. The sign-off command's own record is
 ``runs/signoff.csv``.
